@@ -1,0 +1,14 @@
+# How each tool of the flow is invoked. The Makefile uses only these variables.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+SYNTH = $(GATESYN) tools/synth.tcl
+PNR = $(LAYPNR) -exit
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -gui -exit
+GDS_MERGE = klayout -zz -r flow/merge_gds.py
+SIM = $(POPPY) sim
+EQUIV = $(EQCHECK) --config
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
