@@ -1,0 +1,115 @@
+# palmela_ofe: synthesis to GDS
+
+include tools/tools.mk
+
+TOP := palmela_ofe
+THREADS ?= 4
+SYNTH_EFFORT ?= medium
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+STAMPS := $(BUILD)/stamps
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+MACROS := fakeram7_256x256 fakeram_256x128
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+export PLATFORM_DIR
+export FLOW_THREADS := $(THREADS)
+export FLOW_BUILD := $(PNR_DIR)
+export FLOW_NETLIST := $(NETLIST)
+
+.PHONY: all synth floorplan power scan place cts groute route finish gds views pictures ci-flow check-floorplan power-sources ir-drop clean FORCE
+.SECONDARY:
+
+all: gds views
+
+# Each stage depends on a stamp that holds the hashes of its inputs and is
+# rewritten only when one of them changes, so dates alone redo nothing.
+define hashed
+$(STAMPS)/$(1).sha256: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+synth_inputs = tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+$(eval $(call hashed,synth,$$(synth_inputs)))
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files and RTL_FILES is empty"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACRO_NAMES="$(MACROS)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(TOP)_layout.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@ $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+STAGES := 1_floorplan 2_power 3_scan_swap 4_place 5_cts 6_global_route 7_detailed_route 8_finish
+previous = $(if $(filter 1_floorplan,$(1)),$(NETLIST),$(PNR_DIR)/$(word $(shell expr $(words $(shell echo $(STAGES) | sed 's/ $(1).*//')) + 0),$(STAGES)).odb)
+
+define stage
+$(eval $(call hashed,$(1),flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(call previous,$(1)),$(call previous,$(1))))
+$(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 | $(call previous,$(1))
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/logs/$(1).log; exit 1; }
+endef
+$(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+
+synth: $(NETLIST)
+floorplan: $(PNR_DIR)/1_floorplan.odb
+power: $(PNR_DIR)/2_power.odb
+scan: $(PNR_DIR)/3_scan_swap.odb
+place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+groute: $(PNR_DIR)/6_global_route.odb
+route: $(PNR_DIR)/7_detailed_route.odb
+finish: $(PNR_DIR)/8_finish.odb
+
+# GDS
+GDS := $(PNR_DIR)/$(TOP).gds
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call hashed,gds,flow/merge_gds.py $(PNR_DIR)/8_finish.odb,$(PNR_DIR)/8_finish.odb))
+$(GDS): $(STAMPS)/gds.sha256 | $(PNR_DIR)/8_finish.odb
+	$(GDS_MERGE) -rd source=$(PNR_DIR)/8_finish.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+gds: $(GDS)
+
+# Views, one corner a session
+VIEW_DIR := $(PNR_DIR)/views
+$(eval $(call hashed,views,flow/9_views.tcl $(FLOW_COMMON) $(SDC_FILES) $(PNR_DIR)/8_finish.odb,$(PNR_DIR)/8_finish.odb))
+$(VIEW_DIR)/$(TOP)_slow.lib: $(STAMPS)/views.sha256 | $(PNR_DIR)/8_finish.odb
+	VIEW_CORNER=slow $(PNR) flow/9_views.tcl > $(PNR_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_slow.log; exit 1; }
+$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP)_slow.lib
+	VIEW_CORNER=fast $(PNR) flow/9_views.tcl > $(PNR_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_fast.log; exit 1; }
+views: $(VIEW_DIR)/$(TOP)_fast.lib
+
+# Pictures of the placed and the finished layout
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl $(FLOW_COMMON)
+	PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$(abspath $@) $(VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/picture_$*.log 2>&1
+pictures: $(PNR_DIR)/4_place.png $(PNR_DIR)/8_finish.png
+
+# Feed points of the bumps for sign-off, and the static drop from them after the tree
+power-sources: $(PNR_DIR)/2_power.odb
+	python3 scripts/power_sources.py --vsrc $(PNR_DIR)/bumps $(PNR_DIR)/2_power.def > $(PNR_DIR)/power_sources.toml
+
+ir-drop: power-sources $(PNR_DIR)/5_cts.odb
+	IR_STAGE=5_cts $(PNR) flow/ir_drop.tcl > $(PNR_DIR)/logs/ir_drop.log 2>&1 || { tail -20 $(PNR_DIR)/logs/ir_drop.log; exit 1; }
+	grep -A9 'IR report' $(PNR_DIR)/logs/ir_drop.log
+
+# Synthesis through placement, held to the constraints and the floorplan
+check-floorplan: $(PNR_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
+
+ci-flow: $(PNR_DIR)/4_place.odb
+	CHECK_MODE=layout $(PNR) flow/ci_checks.tcl > $(PNR_DIR)/logs/ci_layout.log 2>&1 || { tail -30 $(PNR_DIR)/logs/ci_layout.log; exit 1; }
+	CHECK_MODE=func $(PNR) flow/ci_checks.tcl > $(PNR_DIR)/logs/ci_func.log 2>&1 || { tail -30 $(PNR_DIR)/logs/ci_func.log; exit 1; }
+	CHECK_MODE=shift $(PNR) flow/ci_checks.tcl > $(PNR_DIR)/logs/ci_shift.log 2>&1 || { tail -30 $(PNR_DIR)/logs/ci_shift.log; exit 1; }
+	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS)

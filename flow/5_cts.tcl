@@ -1,0 +1,131 @@
+# Stage 5: clock trees, SRAM clocks on the register tree, timing repair
+
+source flow/common.tcl
+load_stage $build/4_place.odb
+read_constraints $sdc_layout
+set_dont_use $dont_use
+set_wire_rc -clock -layer $cts_wire_layer
+set block [ord::get_db_block]
+
+# The tree builder would give the SRAMs a tree of their own that runs well ahead
+# of the flops, so we take their clock pins off for the build.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree nets below a net, through the buffers that the builder added; the SRAMs'
+# own buffers are no taps.
+proc tree_drivers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} continue
+            lappend found $output
+            lappend queue [$output getNet]
+        }
+    }
+    return $found
+}
+
+# Each SRAM gets a buffer of its own, set beside a tree buffer so that the long
+# wire to the SRAM hangs on it and not on the tree. We try the tree nets whose
+# arrival comes nearest the planned time before the mean of the flops and keep
+# the one that lands closest at the SRAM pin.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set mean [mean_clock_arrival core_clk slow]
+set target [expr {$mean - $sram_clock_early}]
+set dbu [$block getDefUnits]
+set master [[ord::get_db] findMaster $sram_clock_buffer]
+
+proc pin_arrival {pin_name} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins $pin_name] }
+    if {![regexp {r (\S+):(\S+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc move_beside {buffer driver} {
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+}
+
+dict for {inst net} $sram_clocks {
+    set name [string map {. _ / _} [$inst getName]]_clock
+    set pin [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set ranked {}
+    foreach output [tree_drivers $net] {
+        set time [pin_arrival [$output getName /]]
+        if {$time eq ""} continue
+        set box [[$output getInst] getBBox]
+        set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / double($dbu)}]
+        set guess [expr {$time + $sram_clock_buffer_delay + $sram_clock_ps_per_um * $distance}]
+        lappend ranked [list [expr {abs($guess - $target)}] $output]
+    }
+    if {![llength $ranked]} {
+        error "no tree buffer found for [$inst getName]"
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block $name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    [$inst findITerm clk] connect $clock_net
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_trials - 1}]] {
+        set output [lindex $entry 1]
+        move_beside $buffer [$output getInst]
+        [$buffer findITerm A] connect [$output getNet]
+        estimate_parasitics -placement
+        set time [pin_arrival [$inst getName]/clk]
+        if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
+            set best $output
+            set best_time $time
+        }
+        [$buffer findITerm A] disconnect
+    }
+    move_beside $buffer [$best getInst]
+    [$buffer findITerm A] connect [$best getNet]
+    puts "SRAM clock: [$inst getName] from [[$best getInst] getName], [format %.1f $best_time] ps against flops at [format %.1f $mean] ps"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets now count from the tree's mean arrival.
+read_constraints $sdc_layout
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+report_clock_skew
+dict for {inst net} $sram_clocks {
+    report_arrival -scene slow [get_pins [$inst getName]/clk]
+}
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+write_stage 5_cts 1

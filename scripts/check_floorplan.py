@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+"""Hold a placed palmela_ofe DEF and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+
+# The outline is sized on the synthesized area times the scan growth. Three points
+# of utilization either way, some 6% of the cell area, is the spread that port
+# buffers and repair may add before the outline must be sized again.
+UTILIZATION_TOLERANCE = (-0.03, 0.03)
+KEEPOUT_SHARE_TOLERANCE = 0.01
+KEEPOUT_ASPECT_TOLERANCE = 0.1
+CENTRE_TOLERANCE = 0.5
+NORTH_GAP_TOLERANCE = 1.5
+CHANNEL_DEPTH = 4.0
+CHANNEL_COVER = 0.8
+SIGNAL_TOP = 7
+POWER_LAYERS = {"M8", "M9"}
+SUPPLY_NETS = {"VDD", "VSS"}
+ORIENT_FROM_DEF = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+
+
+def load_settings(path):
+    os.environ.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    script = (
+        f"source {{{path}}}\n"
+        "foreach name [lsort [info globals]] {\n"
+        "  if {[array exists ::$name] || $name in {env argv argv0 argc auto_path tcl_interactive"
+        " tcl_library tcl_patchLevel tcl_version tcl_platform tcl_pkgPath tcl_rcFileName errorInfo errorCode}} continue\n"
+        "  puts [list $name [string map {\\n { }} [set ::$name]]]\n"
+        "}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(" ")
+        settings[name] = value.strip("{}") if value.startswith("{") else value
+    return settings
+
+
+def words(value):
+    return value.replace("{", " ").replace("}", " ").split()
+
+
+def read_lef_masters(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        in_pin = None
+        with open(path) as lef:
+            for line in lef:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO":
+                    name = fields[1]
+                    masters[name] = {"size": None, "class": "", "pins": {}}
+                elif name and fields[0] == "SIZE":
+                    masters[name]["size"] = (float(fields[1]), float(fields[3]))
+                elif name and fields[0] == "CLASS":
+                    masters[name]["class"] = " ".join(fields[1:]).rstrip(" ;")
+                elif name and fields[0] == "PIN":
+                    in_pin = fields[1]
+                    masters[name]["pins"][in_pin] = []
+                elif name and in_pin and fields[0] == "RECT":
+                    masters[name]["pins"][in_pin].append([float(v) for v in fields[1:5]])
+                elif name and fields[0] == "END" and len(fields) > 1 and fields[1] == in_pin:
+                    in_pin = None
+    return masters
+
+
+def statements(section):
+    return [part.strip() for part in section.split(";") if part.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [int(v) for v in die.groups()]
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        design["rows"].append([int(v) for v in match.groups()[1:]])
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return found.group(1) if found else ""
+
+    design["components"] = {}
+    for item in statements(section("COMPONENTS")):
+        fields = item.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        design["components"][fields[1]] = {
+            "master": fields[2],
+            "at": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["pins"] = {}
+    for item in statements(section("PINS")):
+        fields = item.split()
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        design["pins"][fields[1]] = {
+            "special": "+ SPECIAL" in item,
+            "at": (int(place.group(2)), int(place.group(3))) if place else None,
+            "layer": layer.group(1) if layer else None,
+        }
+    design["blockages"] = []
+    for item in statements(section("BLOCKAGES")):
+        kind = re.match(r"- (LAYER (\S+)|PLACEMENT)", item)
+        for rect in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+            design["blockages"].append((kind.group(2) or "PLACEMENT", [int(v) for v in rect.groups()]))
+    design["nets"] = {}
+    design["net_layers"] = {}
+    for item in statements(section("NETS")):
+        name = item.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+        design["net_layers"][name] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", item))
+    design["special"] = []
+    for item in statements(section("SPECIALNETS")):
+        name = item.split()[1]
+        for layer, width, x0, y0, rest in re.findall(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) (\( [^)]*\))?", item):
+            end = re.match(r"\( (\S+) (\S+) \)", rest) if rest else None
+            x1 = x0 if not end or end.group(1) == "*" else end.group(1)
+            y1 = y0 if not end or end.group(2) == "*" else end.group(2)
+            design["special"].append((name, layer, int(width), int(x0), int(y0), int(x1), int(y1)))
+        for layer, x0, y0, x1, y1 in re.findall(r"\+ RECT (M\d+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+            design["special"].append((name, layer, 0, int(x0), int(y0), int(x1), int(y1)))
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, check, ok, detail):
+        self.rows.append((check, ok, detail))
+
+    def failed(self):
+        return [row for row in self.rows if not row[1]]
+
+    def show(self):
+        width = max(len(row[0]) for row in self.rows)
+        for check, ok, detail in self.rows:
+            print(f"{'pass' if ok else 'FAIL'}  {check:<{width}}  {detail}")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def placed_box(component, masters, units):
+    master = masters[component["master"]]
+    width, height = master["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return [x, y, x + round(width * units), y + round(height * units)]
+
+
+def macro_slot(name, master):
+    numbers = re.findall(r"\d+", re.sub(r"fakeram\w*|u_macro", "", name))
+    if len(numbers) != 1:
+        return None
+    for kind, wanted in (("ring", "fakeram7_256x256"), ("row", "fakeram_256x128"), ("cost", "fakeram_256x128")):
+        if f"{kind}_mem" in name and master == wanted:
+            return f"{kind},{numbers[0]}"
+    return None
+
+
+def pin_edge(master, orient):
+    xs = [rect[0] for rects in master["pins"].values() for rect in rects]
+    width = master["size"][0]
+    left = sum(1 for x in xs if x < width / 2)
+    edge = "west" if left >= len(xs) / 2 else "east"
+    if orient in ("MY", "R180"):
+        edge = "east" if edge == "west" else "west"
+    return edge
+
+
+def trace_chains(design, masters, count):
+    loads = {}
+    for net, pins in design["nets"].items():
+        for comp, pin in pins:
+            loads.setdefault((comp, pin), net)
+    net_pins = design["nets"]
+
+    def net_of(comp, pin):
+        return loads.get((comp, pin))
+
+    def driver(net):
+        for comp, pin in net_pins.get(net, []):
+            if comp == "PIN":
+                return ("PIN", pin)
+            if pin in ("Y", "QN", "Q", "GCLK"):
+                return (comp, pin)
+        return None
+
+    def clock_port(comp):
+        net = net_of(comp, "CLK")
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = design["components"][source[0]]["master"]
+            net = net_of(source[0], "CLK" if master.startswith("ICG") else "A")
+        return None
+
+    def data_source(comp):
+        net = net_of(comp, "D")
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None or source[0] == "PIN":
+                return None
+            master = design["components"][source[0]]["master"]
+            if master.startswith(("SDFH", "DFF")):
+                return source[0]
+            if not master.startswith(("BUF", "INV", "HB")):
+                return None
+            net = net_of(source[0], "A")
+        return None
+
+    def next_links(net):
+        found, reached_port, seen, queue = [], False, set(), [net]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for comp, pin in net_pins.get(current, []):
+                if comp == "PIN":
+                    reached_port = reached_port or pin.startswith("scan_out[")
+                    continue
+                master = design["components"][comp]["master"]
+                if pin == "SI" and master.startswith("SDFH"):
+                    found.append(comp)
+                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                    out = net_of(comp, "Y")
+                    if out:
+                        queue.append(out)
+        return found, reached_port, seen
+
+    chains = []
+    for index in range(count):
+        net = net_of("PIN", f"scan_in[{index}]")
+        flops = []
+        ends_at_port = False
+        while net is not None:
+            found, reached_port, seen = next_links(net)
+            if len(found) != 1:
+                ends_at_port = not found and any(("PIN", f"scan_out[{index}]") in [tuple(p) for p in net_pins.get(n, [])] for n in seen)
+                break
+            if found[0] in flops:
+                break
+            flops.append(found[0])
+            net = net_of(found[0], "QN")
+        domains = sorted({clock_port(flop) for flop in flops})
+        last_source = data_source(flops[-1]) if flops else None
+        first_stage = bool(last_source and clock_port(last_source) != clock_port(flops[-1]))
+        chains.append({"flops": flops, "complete": ends_at_port, "domains": domains, "first_stage_end": first_stage})
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--before-scan", action="store_true", help="the DEF predates the scan stitch")
+    args = parser.parse_args()
+
+    settings = load_settings(args.settings)
+    lef_paths = words(settings["cell_lefs"]) + words(settings["macro_lefs"])
+    masters = read_lef_masters(lef_paths)
+    design = read_def(args.def_file)
+    units = design["units"]
+    report = Report()
+
+    row_height = round(float(settings["row_height"]) * units)
+
+    def um(value):
+        return value / units
+
+    die = design["die"]
+    die_w, die_h = um(die[2] - die[0]), um(die[3] - die[1])
+    report.add("die", abs(die_w - float(settings["die_width"])) < 0.01 and abs(die_h - float(settings["die_height"])) < 0.01,
+               f"{die_w:.2f} x {die_h:.2f} um, settings {float(settings['die_width']):.2f} x {float(settings['die_height']):.2f}")
+    report.add("die aspect", abs(die_w / die_h - float(settings["aspect"])) < 0.02, f"{die_w / die_h:.3f} wide over tall")
+
+    # keep-out
+    kx, ky = float(settings["keepout_x"]), float(settings["keepout_y"])
+    kw, kh = float(settings["keepout_width"]), float(settings["keepout_height"])
+    keepout = [round(kx * units), round(ky * units), round((kx + kw) * units), round((ky + kh) * units)]
+    share = kw * kh / (die_w * die_h)
+    report.add("keep-out share", abs(share - float(settings["keepout_share"])) <= KEEPOUT_SHARE_TOLERANCE,
+               f"{100 * share:.1f}% of the outline, {kw:.2f} x {kh:.2f} um")
+    report.add("keep-out aspect", abs(kw / kh - float(settings["keepout_aspect"])) <= KEEPOUT_ASPECT_TOLERANCE, f"{kw / kh:.3f}")
+    report.add("keep-out centred", abs(kx + kw / 2 - die_w / 2) <= CENTRE_TOLERANCE, f"centre x {kx + kw / 2:.2f} um on a die of {die_w:.2f}")
+    north_gap = die_h - (ky + kh)
+    report.add("keep-out north channel", abs(north_gap - float(settings["keepout_north_gap"])) <= NORTH_GAP_TOLERANCE,
+               f"{north_gap:.2f} um to the north edge")
+    layers_blocked = {layer for layer, rect in design["blockages"] if rect == keepout}
+    wanted = {"PLACEMENT"} | {f"M{n}" for n in range(1, 10)}
+    report.add("keep-out blockages", wanted <= layers_blocked,
+               "missing: " + " ".join(sorted(wanted - layers_blocked)) if wanted - layers_blocked else "placement and M1 to M9")
+    rows_inside = [row for row in design["rows"]
+                   if overlaps([row[0], row[1], row[0] + row[2] * row[4], row[1] + row_height], keepout)]
+    report.add("keep-out rows", not rows_inside, f"{len(rows_inside)} rows cross it")
+    cells_inside = [name for name, comp in design["components"].items()
+                    if comp["at"] and comp["master"] in masters and masters[comp["master"]]["size"]
+                    and overlaps(placed_box(comp, masters, units), keepout)]
+    report.add("keep-out cells", not cells_inside, f"{len(cells_inside)} cells inside" + (f", such as {cells_inside[0]}" if cells_inside else ""))
+    wires_inside = []
+    for name, layer, width, x0, y0, x1, y1 in design["special"]:
+        half = width // 2
+        if x0 == x1:
+            box = [x0 - half, min(y0, y1), x0 + half, max(y0, y1)]
+        else:
+            box = [min(x0, x1), y0 - half, max(x0, x1), y0 + half]
+        if overlaps(box, keepout):
+            wires_inside.append(f"{name} {layer}")
+    report.add("keep-out supply wires", not wires_inside, f"{len(wires_inside)} inside" + (f", such as {wires_inside[0]}" if wires_inside else ""))
+
+    # macros
+    halo = float(settings["macro_halo"])
+    orientations = dict(zip(words(settings["macro_orientations"])[0::2], words(settings["macro_orientations"])[1::2]))
+    macros = {name: comp for name, comp in design["components"].items()
+              if comp["master"] in masters and masters[comp["master"]]["class"].startswith("BLOCK")}
+    report.add("macro count", len(macros) == len(orientations), f"{len(macros)} placed, {len(orientations)} slots")
+    slots_seen = {}
+    boxes = {}
+    for name, comp in sorted(macros.items()):
+        master = masters[comp["master"]]
+        slot = macro_slot(name, comp["master"])
+        orient = ORIENT_FROM_DEF.get(comp["orient"], comp["orient"])
+        box = placed_box(comp, masters, units)
+        boxes[name] = box
+        inside = box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
+        report.add(f"macro {name} inside", inside, f"{um(box[0]):.3f} {um(box[1]):.3f} to {um(box[2]):.3f} {um(box[3]):.3f}")
+        if slot is None or slot in slots_seen:
+            report.add(f"macro {name} slot", False, "no slot or a slot taken twice")
+            continue
+        slots_seen[slot] = name
+        report.add(f"macro {name} orientation", orient == orientations.get(slot), f"{orient}, slot {slot} wants {orientations.get(slot)}")
+        edge = pin_edge(master, orient)
+        if edge == "east":
+            strip = [box[2] + round(halo * units), box[1], box[2] + round((halo + CHANNEL_DEPTH) * units), box[3]]
+        else:
+            strip = [box[0] - round((halo + CHANNEL_DEPTH) * units), box[1], box[0] - round(halo * units), box[3]]
+        covered = set()
+        for row in design["rows"]:
+            row_box = [row[0], row[1], row[0] + row[2] * row[4], row[1] + row_height]
+            if overlaps(row_box, strip):
+                covered.add(row[1])
+        cover = len(covered) * row_height / (box[3] - box[1])
+        report.add(f"macro {name} pin channel", cover >= CHANNEL_COVER, f"pins face {edge}, rows cover {100 * min(cover, 1):.0f}% of the edge")
+    names = sorted(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.add("macro overlaps", not clashes, f"{len(clashes)} pairs overlap")
+
+    # utilization over the free area
+    cell_area = 0.0
+    for comp in design["components"].values():
+        master = masters.get(comp["master"])
+        if master is None or not master["class"].startswith("CORE") or master["class"] in ("CORE WELLTAP", "CORE SPACER"):
+            continue
+        if re.match(r"(TAPCELL|FILLER|DECAP)", comp["master"]):
+            continue
+        cell_area += master["size"][0] * master["size"][1]
+    footprint = sum((masters[c["master"]]["size"][0] + 2 * halo) * (masters[c["master"]]["size"][1] + 2 * halo) for c in macros.values())
+    free = die_w * die_h - kw * kh - footprint
+    utilization = cell_area / free
+    target = float(settings["utilization"])
+    low, high = target + UTILIZATION_TOLERANCE[0], target + UTILIZATION_TOLERANCE[1]
+    report.add("utilization", low <= utilization <= high,
+               f"{100 * utilization:.1f}% of {free:.0f} um2 free ({cell_area:.0f} um2 of cells), target {100 * target:.0f}% within {100 * low:.0f} to {100 * high:.0f}")
+
+    # pins by side
+    sides = {"west": words(settings["west_pins"]), "east": words(settings["east_pins"]), "south": words(settings["south_pins"])}
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["at"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = pin["at"]
+        reach = units // 2
+        side = ("west" if x - die[0] <= reach else "east" if die[2] - x <= reach
+                else "south" if y - die[1] <= reach else "north" if die[3] - y <= reach else "inside")
+        expected = [s for s, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        if expected != [side]:
+            wrong.append(f"{name} on {side}, wants {' '.join(expected) or 'no side'}")
+    report.add("pin sides", not wrong, f"{len(design['pins'])} pins" + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
+    high_pins = [n for n, p in design["pins"].items() if not p["special"] and p["layer"] and int(p["layer"][1:]) > SIGNAL_TOP]
+    report.add("pin layers", not high_pins, f"{len(high_pins)} pins above M{SIGNAL_TOP}")
+
+    # routing layers
+    for key in ("signal_layers", "clock_layers"):
+        low_layer, high_layer = [int(v[1:]) for v in settings[key].split("-")]
+        report.add(f"settings {key}", 1 <= low_layer <= high_layer <= SIGNAL_TOP, settings[key])
+    signal_high = sorted(name for name, layers in design["net_layers"].items() if layers & POWER_LAYERS)
+    report.add("signal nets on M8 and M9", not signal_high, f"{len(signal_high)} nets" + (f", such as {signal_high[0]}" if signal_high else ""))
+    other_supply = sorted({name for name, layer, *_ in design["special"] if layer in POWER_LAYERS and name not in SUPPLY_NETS})
+    report.add("M8 and M9 power only", not other_supply, "other nets: " + " ".join(other_supply) if other_supply else "VDD and VSS alone")
+    report.add("M8 and M9 straps", {layer for _, layer, *_ in design["special"]} >= POWER_LAYERS, "supply straps present on both")
+
+    # scan chains
+    chain_count = int(settings["scan_chains"])
+    fabric = int(settings["scan_fabric_chains"])
+    ports = words(settings["scan_clock_ports"])
+    if args.before_scan:
+        report.add("scan chains", True, "skipped: the DEF predates the stitch (--before-scan)")
+    else:
+        chains = trace_chains(design, masters, chain_count)
+        for index, chain in enumerate(chains):
+            domain = ports[1] if index >= chain_count - fabric else ports[0]
+            ok = chain["complete"] and chain["flops"] and chain["domains"] == [domain] and not chain["first_stage_end"]
+            report.add(f"scan chain {index}", bool(ok),
+                       f"{len(chain['flops'])} flops on {' '.join(str(d) for d in chain['domains']) or 'nothing'}, wants {domain}"
+                       + ("" if chain["complete"] else ", does not reach its scan_out")
+                       + (", ends on a synchronizer's first stage" if chain["first_stage_end"] else ""))
+        plain = [n for n, c in design["components"].items() if c["master"].startswith("DFF")]
+        report.add("unscanned flops", len(plain) == 2 * len(words(settings["reset_ports"])),
+                   f"{len(plain)} plain flops, wants the {2 * len(words(settings['reset_ports']))} of the reset synchronizers")
+
+    report.show()
+    failed = report.failed()
+    print(f"{len(report.rows) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
