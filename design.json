@@ -47,7 +47,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ofe_tb",
+    "files": [
+      "tb/ofe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=frames +seed=3",
+      "+test=faults +seed=4",
+      "+test=config +seed=5",
+      "+test=order +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fab_reset +seed=8",
+      "+test=both_resets +seed=9 +random_start=3000",
+      "+test=gyro +seed=10",
+      "+test=reset_sweep +seed=11"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ofe_model.py",
   "macros": [

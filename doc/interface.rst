@@ -323,8 +323,9 @@ it, never on the timing of ready, valid or the output.
    ``status_err[2]`` is set.
 6. **Frame start.** A frame start ends the open row, copies the shadow
    registers into the frame registers, and starts a new frame. Previous rows
-   that follow belong to the new frame. Current rows received before it are
-   processed and sent as usual.
+   that follow belong to the new frame, and the rows of every earlier frame
+   are gone from the ring for the new frame's current rows. Current rows
+   received before it are processed and sent as usual.
 7. **Centres below L2.** The centre of pixels 2j and 2j+1 of an L1 or L0 row is
    taken from flow word j of the last row of the next coarser level that the
    block processed before this row: cx = clamp(x, -128, 127) and
@@ -363,6 +364,10 @@ Where requests meet
    * - Frame registers
      - rows of the old frame still waiting when a frame start is taken
      - each row keeps the registers that applied to its first beat
+   * - Ring tags
+     - a frame start while a current row of the frame two back still waits
+       (the ring tells frames apart by one bit)
+     - ``feat_ready`` is held low until that row is done
    * - Status flags
      - ``STATUS_CLEAR`` and a flag raised by a row still waiting
      - order is free; a flag from a row received before the clear may be set

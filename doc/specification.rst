@@ -204,7 +204,9 @@ estimates.
 Stall
 ~~~~~
 
-The stall is raised when no row is waiting or the output FIFO is nearly full.
+The stall is raised when the output FIFO is nearly full, or when no row is
+waiting and the pipeline has drained (24 cycles after the last pixel issued,
+so that the last row's words reach the FIFO).
 It is computed from registered state, registered once (``stall_q``), and holds
 every pipeline register in the next cycle, mostly through the enables of the
 pipeline clock gates. Nothing acts on a late stall. Each SRAM read path has a
@@ -241,7 +243,8 @@ comes from a register unless it says otherwise.
    * - ``row_rows``, ``row_cx``, ``row_cy``, ``row_sof``
      - ingest
      - 6, 8, 2, 1
-     - frame height N, L2 centre (signed), first row of a frame
+     - frame height N, L2 centre, first row of a frame; cx is signed and cy
+       (-1 to 2) is sent as its two low bits, so 10 means +2
    * - ``row_done``
      - engine
      - 1
@@ -264,7 +267,19 @@ comes from a register unless it says otherwise.
      - ring
      - 1
      - registered from the query of the cycle before: no waiting or running
-       current row needs the slot's row or would see the new row
+       current row needs the slot's row or would see the new row; a row
+       pushed in the cycle before the query is counted, so ingest never acts
+       on an answer older than its own last push
+   * - ``frame_start``
+     - ingest
+     - 1
+     - a frame start is carried out; the ring drops every tag whose frame bit
+       the new frame takes over
+   * - ``frame_ok``
+     - ring
+     - 1
+     - registered: no waiting or running current row carries the frame bit
+       that the next frame will take
    * - ``slot_open``
      - ingest
      - 1
