@@ -2,8 +2,9 @@
 // keeps the stream rules (synchronisation, malformed beats, rows, frame
 // starts, configuration and status) and starts the centre predictor, one
 // beat a cycle without stalling. Decoded beats wait in a three-entry queue
-// for the execute stage, which waits for row buffers, ring slots and ring
-// write grants, writes the SRAMs and pushes and closes rows.
+// for the execute stage, which waits for row buffers, ring slots, ring write
+// grants and the ring's frame answer, writes the SRAMs, pushes and closes rows
+// and carries out frame starts.
 module ofe_ingest (
     input clk,
     input reset,
@@ -38,6 +39,8 @@ module ofe_ingest (
     output slot_open,
     output slot_close,
     output [7:0] slot_beats,
+    output frame_start,
+    input frame_ok,
     input missing_row,
     output [3:0] status_err,
     output center_start,
@@ -272,6 +275,7 @@ module ofe_ingest (
     end
 
     // Queue entry layout
+    localparam TAG_FRAME_START = 30;
     localparam TAG_CLOSE_BEFORE = 29;
     localparam TAG_BEAT = 28;
     localparam TAG_PREVIOUS = 27;
@@ -280,17 +284,17 @@ module ofe_ingest (
     localparam TAG_SOF = 0;
 
     // Queue
-    reg [29:0] queue_tag_q [0:2];
+    reg [30:0] queue_tag_q [0:2];
     reg [127:0] queue_data_q [0:2];
     reg [1:0] queue_head_q;
     reg [1:0] queue_tail_q;
     reg [1:0] queue_count_q;
 
-    wire queue_push = act_feature | (ends_open & ~act_feature);
+    wire queue_push = act_feature | ends_open | act_frame;
     wire queue_pop;
     wire [1:0] queue_count_next = queue_count_q + {1'b0, queue_push} - {1'b0, queue_pop};
 
-    wire [29:0] push_tag = {ends_open, act_feature, beat_type[0], ~continues, close_after & act_feature, beat_level, beat_row, beat_index, frame_bit_q, frame_rows_q, sof_pending_q & (beat_type == TYPE_CURRENT)};
+    wire [30:0] push_tag = {act_frame, ends_open, act_feature, beat_type[0], ~continues, close_after & act_feature, beat_level, beat_row, beat_index, frame_bit_q, frame_rows_q, sof_pending_q & (beat_type == TYPE_CURRENT)};
 
     assign decode_advance = input_valid_q & (queue_count_q != 2'd3);
 
@@ -338,8 +342,9 @@ module ofe_ingest (
 
     // Queue head
     wire queue_valid = (queue_count_q != 2'd0);
-    wire [29:0] head_tag = queue_tag_q[queue_head_q];
+    wire [30:0] head_tag = queue_tag_q[queue_head_q];
     wire [127:0] head_data = queue_data_q[queue_head_q];
+    wire head_frame_start = head_tag[TAG_FRAME_START];
     wire head_close_before = head_tag[TAG_CLOSE_BEFORE];
     wire head_beat = head_tag[TAG_BEAT];
     wire head_previous = head_tag[TAG_PREVIOUS];
@@ -396,11 +401,12 @@ module ofe_ingest (
     reg slot_open_q;
     reg slot_close_q;
     reg [7:0] slot_beats_q;
+    reg frame_start_q;
 
     wire ring_free = ~ring_wr_req_q | ring_wr_ack;
 
-    // Step of the head entry: close the old row, open the new one, write
-    // the beat, then close after it
+    // Step of the head entry: close the old row, then start the frame, or
+    // open the new row, write the beat and close after it
     wire need_before = head_close_before & ~closed_before_q;
     wire need_open = head_beat & head_first & ~opened_q;
     wire need_write = head_beat & ~written_q;
@@ -409,6 +415,7 @@ module ofe_ingest (
     wire doing_write = queue_valid & ~need_before & ~need_open & need_write;
     wire doing_after = queue_valid & ~need_before & ~need_open & ~need_write & head_close_after;
     wire doing_close = doing_before | doing_after;
+    wire doing_frame = queue_valid & ~need_before & head_frame_start;
 
     // Closing a row
     wire level2_result = result_valid_q[result_read_q];
@@ -430,7 +437,10 @@ module ofe_ingest (
     wire write_word = doing_write & head_previous & head_index[0] & ring_free;
     wire write_done = write_current | write_low_half | write_word;
 
-    assign queue_pop = (doing_before & close_done & ~head_beat) | (write_done & ~head_close_after) | (doing_after & close_done);
+    // Starting a frame
+    wire frame_carry = doing_frame & (query_q == 2'd2) & frame_ok;
+
+    assign queue_pop = (doing_before & close_done & ~head_beat & ~head_frame_start) | (write_done & ~head_close_after) | (doing_after & close_done) | frame_carry;
 
     always @(posedge clk) begin
         if (reset || queue_pop) begin
@@ -572,14 +582,18 @@ module ofe_ingest (
         end
     end
 
-    // Slot query. We present the row, let the ring register its answer for
-    // one cycle, and open on the first matching slot_ok after that.
+    // Slot and frame queries. We present the query, let the ring register
+    // its answer for one cycle, and act on the first slot_ok or frame_ok
+    // after that. The wait also keeps the answer from missing a row that we
+    // pushed, or a frame that we started, just before.
+    wire querying = (doing_open & head_previous) | doing_frame;
+
     always @(posedge clk) begin
         if (reset) begin
             query_q <= 2'd0;
-        end else if (open_previous) begin
+        end else if (open_previous | frame_carry) begin
             query_q <= 2'd0;
-        end else if (doing_open & head_previous & (query_q != 2'd2)) begin
+        end else if (querying & (query_q != 2'd2)) begin
             query_q <= query_q + 2'd1;
         end
     end
@@ -632,9 +646,11 @@ module ofe_ingest (
         if (reset) begin
             slot_open_q <= 1'b0;
             slot_close_q <= 1'b0;
+            frame_start_q <= 1'b0;
         end else begin
             slot_open_q <= open_previous;
             slot_close_q <= close_previous;
+            frame_start_q <= frame_carry;
         end
     end
 
@@ -714,6 +730,7 @@ module ofe_ingest (
     assign slot_open = slot_open_q;
     assign slot_close = slot_close_q;
     assign slot_beats = slot_beats_q;
+    assign frame_start = frame_start_q;
     assign status_err = status_q;
     assign center_start = center_start_q;
     assign center_row = center_row_q;

@@ -1,7 +1,7 @@
 // Ring control. It keeps a tag (valid, frame, row, beats) for each slot of
-// each level and parity group, answers the slot queries of ingest, and
-// arbitrates the ring macros between engine reads and ingest writes. For each
-// pixel pair it finds the slots of window rows q - 1 and q with one sum
+// each level and parity group, answers the slot and frame queries of ingest,
+// and arbitrates the ring macros between engine reads and ingest writes. For
+// each pixel pair it finds the slots of window rows q - 1 and q with one sum
 // compare per slot, forms the three bank addresses of both parity groups and
 // the zero masks, in three stages from the centre to the macro address.
 module ofe_ring (
@@ -28,6 +28,8 @@ module ofe_ring (
     input slot_open,
     input slot_close,
     input [7:0] slot_beats,
+    input frame_start,
+    output frame_ok,
     input row_push,
     input [1:0] row_level,
     input row_frame,
@@ -99,56 +101,32 @@ module ofe_ring (
 
     wire [5:0] query_index = index_of(slot_level, slot_row[0], slot_of(slot_row));
 
-    always @(posedge clk) begin
-        if (reset) begin
-            tag_valid_q <= 36'd0;
-        end else if (slot_open) begin
-            tag_valid_q <= tag_valid_q | (36'd1 << query_index);
+    // Frame starts. The frame bit tells only two frames apart, so a frame
+    // start drops every tag of the frame two back, whose bit the new frame
+    // takes over.
+    reg frame_bit_q;
+    reg [35:0] stale;
+    integer t;
+
+    always @(*) begin
+        for (t = 0; t < 36; t = t + 1) begin
+            stale[t] = frame_start & (tag_frame_q[t] != frame_bit_q);
         end
     end
 
-    // Frame ages. The frame bit of rows two frames apart is the same, so we
-    // also count the frame starts seen since a tag was opened or a row was
-    // pushed, saturating at 3. A frame start shows as a change of the frame
-    // bit on the next slot open or row push; a frame with neither stays
-    // unseen.
-    reg epoch_bit_q;
-    reg push_pointer_q;
-    reg [71:0] tag_age_q;
-    reg [3:0] row_age_q;
-
-    wire new_frame = (slot_open & (slot_frame != epoch_bit_q)) | (row_push & (row_frame != epoch_bit_q));
-
-    function [1:0] older;
-        input [1:0] age;
-        begin
-            older = age + {1'b0, ~&age};
+    always @(posedge clk) begin
+        if (reset) begin
+            frame_bit_q <= 1'b0;
+        end else if (frame_start) begin
+            frame_bit_q <= ~frame_bit_q;
         end
-    endfunction
-
-    integer t;
+    end
 
     always @(posedge clk) begin
         if (reset) begin
-            epoch_bit_q <= 1'b0;
-            push_pointer_q <= 1'b0;
-            tag_age_q <= 72'd0;
-            row_age_q <= 4'd0;
+            tag_valid_q <= 36'd0;
         end else begin
-            if (new_frame) begin
-                epoch_bit_q <= ~epoch_bit_q;
-                for (t = 0; t < 36; t = t + 1) begin
-                    tag_age_q[2*t +: 2] <= older(tag_age_q[2*t +: 2]);
-                end
-                row_age_q <= {older(row_age_q[3:2]), older(row_age_q[1:0])};
-            end
-            if (slot_open) begin
-                tag_age_q[2*query_index +: 2] <= 2'd0;
-            end
-            if (row_push) begin
-                push_pointer_q <= ~push_pointer_q;
-                row_age_q[2*push_pointer_q +: 2] <= 2'd0;
-            end
+            tag_valid_q <= (tag_valid_q & ~stale) | ({36{slot_open}} & (36'd1 << query_index));
         end
     end
 
@@ -214,6 +192,20 @@ module ofe_ring (
             slot_ok_q <= 1'b0;
         end else begin
             slot_ok_q <= ~query_near & ~(occupant_valid & occupant_near);
+        end
+    end
+
+    // Frame query. A frame start in this cycle already counts, so the
+    // answer is about the frame after it.
+    wire next_frame_bit = ~(frame_bit_q ^ frame_start);
+    wire [2:0] frame_clash = current_active & ~(current_frame ^ {3{next_frame_bit}});
+    reg frame_ok_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            frame_ok_q <= 1'b0;
+        end else begin
+            frame_ok_q <= ~|frame_clash;
         end
     end
 
@@ -304,7 +296,6 @@ module ofe_ring (
     end
 
     // Fourth stage: slot match, frame bounds, bank split of the first word
-    wire [1:0] row_age = row_age_q[2*p3_buffer_q +: 2];
     wire [11:0] hit;
     wire [1:0] in_frame;
 
@@ -329,7 +320,7 @@ module ofe_ring (
                     .equal(row_equal)
                 );
 
-                assign hit[6*gv+sv] = tag_valid_q[index] & (tag_frame_q[index] == p3_frame_q) & (tag_age_q[2*index +: 2] == row_age) & row_equal;
+                assign hit[6*gv+sv] = tag_valid_q[index] & (tag_frame_q[index] == p3_frame_q) & row_equal;
             end
         end
     endgenerate
@@ -539,6 +530,7 @@ module ofe_ring (
 
     // Outputs
     assign slot_ok = slot_ok_q;
+    assign frame_ok = frame_ok_q;
     assign missing_row = missing_q;
     assign p5_valid = p5_valid_q;
     assign p5_phase = p5_x_q[0];

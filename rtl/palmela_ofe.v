@@ -114,6 +114,8 @@ module palmela_ofe (
     wire slot_open;
     wire slot_close;
     wire [7:0] slot_beats;
+    wire frame_start;
+    wire frame_ok;
     wire missing_row;
 
     ofe_ingest u_ingest (
@@ -150,6 +152,8 @@ module palmela_ofe (
         .slot_open(slot_open),
         .slot_close(slot_close),
         .slot_beats(slot_beats),
+        .frame_start(frame_start),
+        .frame_ok(frame_ok),
         .missing_row(missing_row),
         .status_err(status_err),
         .center_start(center_start),
@@ -296,6 +300,8 @@ module palmela_ofe (
         .slot_open(slot_open),
         .slot_close(slot_close),
         .slot_beats(slot_beats),
+        .frame_start(frame_start),
+        .frame_ok(frame_ok),
         .row_push(row_push),
         .row_level(row_level),
         .row_frame(row_frame),

@@ -1,5 +1,5 @@
 // Feature ingest against a reference model of the stream rules, with
-// random engine, ring, slot and centre responses
+// random engine, ring, slot, frame and centre responses
 `timescale 1ns/1ps
 module ingest_tb;
 
@@ -38,6 +38,8 @@ module ingest_tb;
     wire slot_open;
     wire slot_close;
     wire [7:0] slot_beats;
+    wire frame_start;
+    logic frame_ok;
     logic missing_row;
     wire [3:0] status_err;
     wire center_start;
@@ -86,6 +88,14 @@ module ingest_tb;
         logic [7:0] row;
     } slot_t;
 
+    // Events of each kind expected before a frame start
+    typedef struct packed {
+        logic frame;
+        int pushes;
+        int opens;
+        int closes;
+    } frame_t;
+
     typedef struct packed {
         logic [5:0] row;
         logic [15:0] gain_x;
@@ -101,6 +111,10 @@ module ingest_tb;
     slot_t expected_opens[$];
     logic [7:0] expected_closes[$];
     start_t expected_starts[$];
+    frame_t expected_frames[$];
+    int model_pushes = 0;
+    int model_opens = 0;
+    int model_closes = 0;
 
     int errors = 0;
     int cycle = 0;
@@ -110,6 +124,9 @@ module ingest_tb;
     int ring_seen = 0;
     int starts_seen = 0;
     int closes_seen = 0;
+    int opens_seen = 0;
+    int frames_seen = 0;
+    int frames_held = 0;
     int ready_low_full = 0;
 
     task automatic fail(input string what);
@@ -169,12 +186,14 @@ module ingest_tb;
         if (open_type == 2'd0) begin
             open_push.beats = 8'(open_count);
             expected_pushes.push_back(open_push);
+            model_pushes++;
             model_buffer = ~model_buffer;
         end else begin
             if (open_count % 2 == 1) begin
                 expected_ring.push_back(ring_word(open_level, open_row, open_count / 2, {128'd0, model_low}));
             end
             expected_closes.push_back(8'(open_count));
+            model_closes++;
         end
         model_open = 1'b0;
     endtask
@@ -225,6 +244,7 @@ module ingest_tb;
                 model_frame = ~model_frame;
                 model_synced = 1'b1;
                 model_sof = 1'b1;
+                expected_frames.push_back({model_frame, model_pushes, model_opens, model_closes});
             end
             default: begin
                 if (!model_synced) begin
@@ -260,6 +280,7 @@ module ingest_tb;
                         end
                     end else begin
                         expected_opens.push_back({level, model_frame, row});
+                        model_opens++;
                     end
                 end
                 if (kind == 2'd0) begin
@@ -367,7 +388,6 @@ module ingest_tb;
     // Engine: frees buffers in push order after a random time
     int engine_delay_max = 40;
     int pushed_cycles[$];
-    logic [1:0] engine_owned = 2'b00;
     int push_count = 0;
     int done_count = 0;
 
@@ -395,6 +415,27 @@ module ingest_tb;
         grant_q <= ($urandom() % 100) < 60;
         slot_ok <= ($urandom() % 100) < ok_percent;
         answer_query <= {slot_level, slot_frame, slot_row};
+    end
+
+    // Frame answer as the ring forms it: low while a row the engine owns,
+    // or one pushed in this cycle, carries the bit of the frame after the
+    // next edge's, and low at random besides
+    logic [1:0] engine_owned = 2'b00;
+    logic [1:0] owned_frame;
+    logic ring_frame = 1'b0;
+    logic next_frame;
+    logic clash;
+    int frame_ok_percent = 100;
+
+    assign next_frame = ~(ring_frame ^ frame_start);
+    assign clash = (row_push && row_frame == next_frame) || (engine_owned[0] && owned_frame[0] == next_frame) || (engine_owned[1] && owned_frame[1] == next_frame);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            frame_ok <= 1'b0;
+        end else begin
+            frame_ok <= !clash && ($urandom() % 100) < frame_ok_percent;
+        end
     end
 
     // Centre stub
@@ -465,6 +506,7 @@ module ingest_tb;
         // Buffers go to the engine at their push, in the order 0, 1, 0, 1
         if (row_push) begin
             engine_owned[push_count % 2] <= 1'b1;
+            owned_frame[push_count % 2] <= row_frame;
             push_count <= push_count + 1;
         end
         if (row_done) begin
@@ -493,6 +535,7 @@ module ingest_tb;
         slot_ok_before <= slot_ok;
         answer_before <= answer_query;
         if (slot_open) begin
+            opens_seen++;
             if (expected_opens.size() == 0) begin
                 fail("unexpected slot open");
             end else begin
@@ -512,6 +555,29 @@ module ingest_tb;
                 if (slot_beats !== want) fail($sformatf("slot close with %0d beats, want %0d", slot_beats, want));
             end
             if (ring_wr_req) fail("slot closed with a ring write outstanding");
+        end
+
+        // Frame starts come in stream order, and never while a row of the
+        // frame two back, whose tags the ring drops, is still owned
+        if (clash && expected_frames.size() != 0 && pushes_seen == expected_frames[0].pushes && opens_seen == expected_frames[0].opens && closes_seen == expected_frames[0].closes) begin
+            frames_held++;
+        end
+        if (frame_start) begin
+            frames_seen++;
+            ring_frame <= ~ring_frame;
+            if (expected_frames.size() == 0) begin
+                fail("unexpected frame start");
+            end else begin
+                frame_t want;
+                want = expected_frames.pop_front();
+                if (want.frame !== ~ring_frame) fail("frame bit out of step");
+                if (pushes_seen != want.pushes || opens_seen != want.opens || closes_seen != want.closes) begin
+                    fail($sformatf("frame start after %0d pushes, %0d opens and %0d closes, want %0d, %0d and %0d", pushes_seen, opens_seen, closes_seen, want.pushes, want.opens, want.closes));
+                end
+            end
+            if ((engine_owned[0] && owned_frame[0] == ~ring_frame) || (engine_owned[1] && owned_frame[1] == ~ring_frame) || (row_push && row_frame == ~ring_frame)) begin
+                fail("frame start while a row of the frame two back is owned");
+            end
         end
 
         // The centre takes its start, and the rates, at the second edge after
@@ -541,7 +607,7 @@ module ingest_tb;
         while (idle < 300) begin
             @(posedge clk);
             if (stream.size() == 0 && expected_writes.size() == 0 && expected_pushes.size() == 0 && expected_ring.size() == 0 &&
-                expected_opens.size() == 0 && expected_closes.size() == 0 && expected_starts.size() == 0) begin
+                expected_opens.size() == 0 && expected_closes.size() == 0 && expected_starts.size() == 0 && expected_frames.size() == 0) begin
                 idle++;
             end else begin
                 idle = 0;
@@ -655,6 +721,28 @@ module ingest_tb;
         drain();
         check_status("last flag");
 
+        // Empty frames behind rows that a slow engine still owns, and frame
+        // answers that come late
+        gap_percent = 0;
+        ok_percent = 80;
+        frame_ok_percent = 60;
+        engine_delay_max = 500;
+        add_config(3, 1);
+        for (int n = 0; n < 4; n++) begin
+            add_frame_start();
+            add_frame(1);
+            for (int m = 0; m <= n % 3; m++) begin
+                add_frame_start();
+            end
+            add_row(0, 2, 0, 32, 0);
+        end
+        add_frame_start();
+        add_frame_start();
+        add_frame_start();
+        drain();
+        check_status("empty frames");
+        frame_ok_percent = 100;
+
         // Every ring slot of every level, with high row numbers
         gap_percent = 10;
         engine_delay_max = 20;
@@ -677,9 +765,9 @@ module ingest_tb;
         repeat (3) @(negedge clk);
         check_status("missing row");
 
-        $display("ingest_tb: %0d beats, %0d pushes, %0d ring writes, %0d slot closes, %0d centre starts, %0d cycles with both buffers owned and the port closed",
-            beats_sent, pushes_seen, ring_seen, closes_seen, starts_seen, ready_low_full);
-        if (pushes_seen < 50 || ring_seen < 500 || starts_seen < 10 || ready_low_full == 0) fail("the run reached too little");
+        $display("ingest_tb: %0d beats, %0d pushes, %0d ring writes, %0d slot closes, %0d centre starts, %0d frame starts, %0d cycles a due frame start was held, %0d cycles with both buffers owned and the port closed",
+            beats_sent, pushes_seen, ring_seen, closes_seen, starts_seen, frames_seen, frames_held, ready_low_full);
+        if (pushes_seen < 50 || ring_seen < 500 || starts_seen < 10 || frames_seen < 20 || frames_held == 0 || ready_low_full == 0) fail("the run reached too little");
         if (errors == 0) begin
             $display("ingest_tb PASS");
             $finish;
