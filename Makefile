@@ -1,4 +1,5 @@
 # palmela_ofe: synthesis to GDS
+SHELL := /bin/bash
 
 include tools/tools.mk
 
@@ -113,3 +114,27 @@ ci-flow: $(PNR_DIR)/4_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS)
+
+# Landing check: sources and bench, the flow through placement, equivalence of
+# its netlist, the early sign-off and the floorplan. Each step's verdict is
+# counted, and the last line says how many passed.
+SIGNOFF_CONFIG := signoff/palmela_ofe.toml
+CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early
+CI_LOG := $(BUILD)/ci
+
+ci-signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+ci-signoff-early: $(PNR_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def --out $(BUILD)/signoff/early
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) 2>&1 | tee $(CI_LOG)/$$step.log; test $${PIPESTATUS[0]} -eq 0; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

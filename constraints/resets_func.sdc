@@ -1,9 +1,11 @@
 # Reset inputs in functional mode
 
-# Each reset pin is timed from the source of its own domain's clock, which gives
-# the bound below a start without the latency of the tree.
-set_input_delay 0 -clock core_clk [get_ports rst_core_n]
-set_input_delay 0 -clock fab_clk [get_ports rst_fab_n]
+# Each reset pin counts from the mean arrival of its own domain's clock, like
+# the other ports. The bounds below ignore clock latency, so they are unchanged,
+# and paths that synthesis merged with the test-mode reset mux get a fair hold
+# check instead of one against the whole tree.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$fab_outside 0 [get_ports rst_fab_n]
 
 # Each reset pin is asynchronous and reaches only the first stage of its
 # synchronizer while test_mode is low. We bound that wire to half the period of

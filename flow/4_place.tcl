@@ -181,6 +181,8 @@ foreach chain $chains {
 
 estimate_parasitics -placement
 repair_design -case_ports
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect
