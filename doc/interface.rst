@@ -373,6 +373,12 @@ Where requests meet
      - order is free; a flag from a row received before the clear may be set
        after it
 
+Apart from the cases in this table, ``feat_ready`` is low only during a core
+reset, while a row buffer or ring slot is not yet free as above, and for a few
+cycles while ingest's own queue is full (at most once every other beat, and
+while an L2 row's centre is computed). So a beat that the table does not hold
+back is always taken, even while ``flow_ready`` stays low.
+
 Status flags
 ------------
 

@@ -23,6 +23,7 @@ OP_READY = 0x06
 OP_READY_LOW = 0x07
 OP_FEAT = 0x08
 OP_MEASURE = 0x09
+OP_READY_HOLD = 0x0A
 OP_END = 0x0F
 
 READY_ALWAYS = 0
@@ -323,6 +324,14 @@ class Case:
     def ready_low(self, count, cycles):
         self.emit(OP_READY_LOW, 0, 0, count | (cycles << 32))
 
+    def hold_ready(self):
+        """Hold flow_ready low from here until the beats up to release_ready are taken."""
+        return self.emit(OP_READY_HOLD)
+
+    def release_ready(self, index):
+        beats = sum(1 for op in self.ops[index + 1:] if op >> 152 == OP_BEAT)
+        self.ops[index] |= beats
+
     def feat(self, percent, longest):
         self.emit(OP_FEAT, 0, 0, percent | (longest << 8))
 
@@ -501,6 +510,80 @@ def run_frames():
     case.current(scenes[0], 1, 0)
     case.frame_start()
     case.current(scenes[0], 2, 0)
+    case.drain()
+
+    # Frame C reads rows that only frame A, two frames back, has sent. Frame B
+    # between them is empty or holds only configuration writes.
+    rows = 12
+    scene = Scene(case.rng, rows, motion_x=(6, -10, 2), motion_y=4)
+    other = Scene(case.rng, rows, motion_x=(-4, 8, 0), motion_y=-4)
+    case.config(ADDR_STATUS_CLEAR, 0xF)
+    case.registers(gain_x=2048, gain_y=4096, gain_roll=-100, rows=rows)
+    case.frame_start()
+    for level in (2, 0):
+        for number in range(rows):
+            case.previous(other, level, number)
+    case.current(other, 2, 6)
+    for between in ("empty", "config", "sent"):
+        case.frame_start()
+        for number in range(8):
+            case.previous(scene, 2, number)
+        if between == "empty":
+            for number in range(2, 10):
+                case.previous(scene, 0, number)
+        for number in (0, 2, 1):
+            case.current(scene, 2, number)
+        case.drain()
+        case.frame_start()
+        if between == "config":
+            case.registers(gain_x=-1024, gain_roll=60)
+        case.frame_start()
+        if between == "sent":
+            case.previous(other, 2, 2)
+        for number in (0, 1, 3):
+            case.current(scene, 2, number)
+        if between == "empty":
+            case.current(scene, 0, 6)
+        case.drain()
+        case.config(ADDR_STATUS_CLEAR, 0x4)
+
+    # the same while the engine still works on frame A: frame B drops only the
+    # rows of the frame before A, and frame start C waits for A's rows
+    case.drain()
+    case.registers(gain_x=2048, gain_roll=-100)
+    case.frame_start()
+    for number in range(8, 12):
+        case.previous(other, 0, number)
+    case.frame_start()
+    for number in range(8):
+        case.previous(scene, 2, number)
+    for number in range(2, 10):
+        case.previous(scene, 0, number)
+    case.ready_low(len(case.words), 3000)
+    case.current(scene, 2, 1)
+    case.current(scene, 0, 6)
+    case.frame_start()
+    case.frame_start()
+    for number in (2, 0):
+        case.current(scene, 2, number)
+    case.drain()
+    case.config(ADDR_STATUS_CLEAR, 0x4)
+
+    # frame C starts while rows of frame B wait, and drops only frame A's rows
+    case.frame_start()
+    for number in range(rows):
+        case.previous(other, 2, number)
+    case.frame_start()
+    for number in range(5):
+        case.previous(scene, 2, number)
+    case.ready_low(len(case.words), 3000)
+    case.current(scene, 2, 1)
+    case.current(scene, 2, 2)
+    case.frame_start()
+    case.previous(other, 2, 10)
+    case.current(other, 2, 8)
+    case.previous(other, 2, 0)
+    case.current(other, 2, 0)
     case.end()
     return case
 
@@ -764,6 +847,23 @@ def run_core_reset():
         case.drain()
     case.sample(1, 9, 0)
     case.current(scene, 2, 0)
+    case.drain()
+
+    # reset in the middle of a previous row; after it the slot reads as empty until the row is sent again
+    for delay in (6, 25):
+        case.previous(scene, 2, 0)
+        tail = [(header(TYPE_PREVIOUS, 2, 1, last=int(index == 31)),
+                 pack_pixels(scene.previous[2][1][2 * index:2 * index + 2])) for index in range(32)]
+        case.reset(core_delay=delay, core_length=8, tail=tail)
+        setup()
+        case.frame_start()
+        case.previous(scene, 2, 0)
+        case.current(scene, 2, 0)
+        case.drain()
+        case.config(ADDR_STATUS_CLEAR, 0x4)
+        case.previous(scene, 2, 1, count=24)
+        case.current(scene, 2, 1)
+        case.drain()
     case.end()
     return case
 
@@ -867,6 +967,26 @@ def run_order():
     case.previous(other, 0, 44)
     case.current(scene, 1, 21)
     case.current(scene, 0, 43)
+    case.drain()
+
+    # previous rows below the windows of waiting rows, taken while the output is held
+    case.frame_start()
+    for number in range(12):
+        case.previous(scene, 2, number)
+    for waiting, below in (((9, 10), (3, 0)), ((12, 13), (6, 2))):
+        for number in waiting:
+            if number >= 12:
+                case.previous(scene, 2, number)
+        hold = case.hold_ready()
+        for number in waiting:
+            case.current(scene, 2, number)
+        for number in below:
+            case.previous(other, 2, number)
+        case.release_ready(hold)
+        case.previous(other, 2, waiting[1])
+        for number in below:
+            case.current(scene, 2, number + 1)
+        case.drain()
     case.end()
     return case
 

@@ -17,6 +17,7 @@ module ofe_tb;
   localparam logic [7:0] OP_READY_LOW = 8'h07;
   localparam logic [7:0] OP_FEAT = 8'h08;
   localparam logic [7:0] OP_MEASURE = 8'h09;
+  localparam logic [7:0] OP_READY_HOLD = 8'h0A;
   localparam logic [7:0] OP_END = 8'h0F;
 
   localparam int READY_ALWAYS = 0;
@@ -302,9 +303,14 @@ module ofe_tb;
   int trigger_head = 0;
   int trigger_tail = 0;
   int forced_low = 0;
+  int hold_beats = 0;
 
+  // A hold ends only once its beats are taken, so a block that refuses beats
+  // no waiting row needs while the output is stalled hangs and the watchdog fails it.
   always @(negedge clk_core) begin
-    if (forced_low > 0) begin
+    if (beats_taken < hold_beats) begin
+      flow_ready = 1'b0;
+    end else if (forced_low > 0) begin
       flow_ready = 1'b0;
       forced_low = forced_low - 1;
     end else if (trigger_head != trigger_tail && ptr >= trigger_count[trigger_head]) begin
@@ -406,7 +412,11 @@ module ofe_tb;
       progress_mark = beats_taken + ptr + pc;
       progress_cycle = cycle;
     end else if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: no beat, word or step for %0d cycles at op %0d", WATCHDOG_CYCLES, pc));
+      if (beats_taken < hold_beats)
+        fail($sformatf("watchdog: feat_ready low for %0d cycles at op %0d while flow_ready waits for %0d more beats",
+                       WATCHDOG_CYCLES, pc, hold_beats - beats_taken));
+      else
+        fail($sformatf("watchdog: no beat, word or step for %0d cycles at op %0d", WATCHDOG_CYCLES, pc));
     end
     if (cycle > max_cycles) fail("watchdog: run too long");
   end
@@ -630,6 +640,10 @@ module ofe_tb;
         end
         OP_MEASURE: begin
           measuring = flags[0];
+          pc = pc + 1;
+        end
+        OP_READY_HOLD: begin
+          hold_beats = beats_taken + int'(data[31:0]);
           pc = pc + 1;
         end
         OP_END: begin
