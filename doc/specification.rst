@@ -379,3 +379,61 @@ Port budgets count from the mean clock arrival at the port registers: 400 ps
 for the feature stream (the CNN's output registers sit at the west edge),
 445 ps for the flow stream and status (the output formatter is across the
 die) and 2.0 ns for the gyro inputs on the fabric clock.
+
+Floorplan
+---------
+
+The outline is 3:2, wider than tall, and follows from 54% utilization over the
+area that macros, their 2 um halos and the keep-out leave. The first synthesis
+gave 9,824 um2 of cells, and scan flops add about 18% (measured on a
+placement), so the cells need 9,824 x 1.18 / 0.54 = 21,467 um2. The ten macros
+with halos take 26,961 um2. The keep-out is 12% of the outline, so the outline
+is (21,467 + 26,961) / 0.88 = 55,033 um2, which on the row grid gives
+288.576 x 192.240 um (3.001 : 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place (um, lower left to upper right)
+     - Orientation and pins
+   * - TSV keep-out
+     - (101.52, 101.52) to (187.06, 179.28), 85.5 x 77.8, 12.0% of the outline
+     - placement and routing blockage on M1 to M9; 13 um channel to the north
+       edge
+   * - ``u_ring_mem[0]``, ``u_ring_mem[1]`` (even rows)
+     - north-west corner, facing each other across a 16 um pin channel
+     - MY (pins east), R0 (pins west)
+   * - ``u_ring_mem[3]``, ``u_ring_mem[4]`` (odd rows)
+     - north-east corner, the same way
+     - MY, R0
+   * - ``u_ring_mem[2]``, ``u_ring_mem[5]``
+     - south row, on either side of the correlation core under the keep-out
+     - MY (pins east, toward the core), R0 (pins west)
+   * - ``u_row_mem[0]``, ``u_row_mem[1]``
+     - south-west, on either side of ingest
+     - MY, R0 (pins toward ingest)
+   * - ``u_cost_mem[0]``, ``u_cost_mem[1]``
+     - south-east, on either side of the tracker
+     - MY, R0 (pins toward the tracker)
+
+The correlation core sits south-centre under the keep-out, between the third
+ring macro of each parity group, so no ring macro is cut off from it by the
+keep-out. Every fakeram pin is on one vertical edge on M4, so each macro is
+turned to face the logic that uses it. Two macro rows of 84 um and the channel
+between them fill the 192 um height. Feature pins are on the west edge, flow
+and status on the east edge, and gyro, clocks, resets and scan on the south
+edge. Signals route on M2 to M7 (M1 holds the cell pins), and cross the macros
+on M5 to M7, since the macros block M1 to M4. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 rails through M5, M6 and M7 straps to M8 and M9
+straps, with a strap ring around the keep-out and macro grids that reach the
+SRAM supply pins. The top level feeds each rail through 16 um bump pads on a
+40 um pitch, the two rails offset by 20 um and none over the keep-out, and
+sign-off is given those pad footprints as sources (``scripts/power_sources.py``
+writes them from the same settings). The static drop must stay within 2% of the
+supply on each rail, with the macros counted at 3 mW (256x256) and 1.5 mW
+(256x128).

@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -max_slew $cts_max_slew -sink_clustering_size $cts_sink_cluster
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -107,6 +108,98 @@ dict for {inst net} $sram_clocks {
 }
 global_connect
 detailed_placement
+
+# Scan chains are reordered on the built tree: the flops of one leaf net follow
+# each other, so a shift path crosses between leaves only once for each leaf
+# and the others see almost no skew. A chain keeps its flops, its ends and the
+# order in which it meets the leaves.
+# The scan input that a net reaches, through buffers and inverter pairs that
+# repair may have added.
+proc next_scan_flop {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_flops {index} {
+    set net [[$::block findBTerm scan_in\[$index\]] getNet]
+    set chain {}
+    while {[set next [next_scan_flop $net]] ne ""} {
+        lappend chain $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $chain
+}
+
+set reordered 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set chain [chain_flops $index]
+    if {[llength $chain] < 3} {
+        error "scan chain $index has [llength $chain] flops"
+    }
+    set last [lindex $chain end]
+    set position 0
+    set groups [dict create]
+    set places [dict create]
+    foreach inst [lrange $chain 0 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        dict lappend groups $leaf $inst
+        dict lappend places $leaf $position
+        incr position
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+        set sum 0
+        foreach value [dict get $places $leaf] { incr sum $value }
+        lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $ranked] {
+        lappend order {*}[lindex $entry 1]
+    }
+    # The first flop's input net and the last flop stay, so the ports, their
+    # buffers and the end clear of a synchronizer are untouched.
+    set net [[[lindex $chain 0] findITerm SI] getNet]
+    foreach inst [concat $order [list $last]] {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    incr reordered [llength $chain]
+}
+
+# Buffers and inverters left driving nothing by the new order go, and then
+# any that drove only them.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+puts "scan chains reordered by clock leaf: $reordered flops"
 estimate_parasitics -placement
 
 # Port budgets now count from the tree's mean arrival.

@@ -39,6 +39,9 @@ proc read_constraints {sdc} {
     foreach {layer resistance} $::m8_m9_rc {
         set_layer_rc -layer $layer -resistance $resistance
     }
+    # The platform prices clock wires at 51 ohm/um, almost three times what
+    # the tree's M5 trunks have, which made the estimated skew twice the real.
+    set_wire_rc -clock -layer $::cts_wire_layer
 }
 
 proc write_stage {name {def 0}} {
