@@ -49,7 +49,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+set stage_options {}
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+    file delete -force $env(SYNTH_STAGES)
+    set stage_options [list -stages $env(SYNTH_STAGES)]
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$stage_options
 
 report_results
 report_cell_usage -flat > $env(SYNTH_REPORTS)/cell_usage.txt
