@@ -24,7 +24,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_BUILD := $(PNR_DIR)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan power scan place cts groute route finish gds views pictures ci-flow check-floorplan power-sources ir-drop clean FORCE
+.PHONY: all synth floorplan power scan place cts groute route finish gds views pictures ci-flow check-floorplan own-checks power-sources ir-drop clean FORCE
 .SECONDARY:
 
 all: gds views
@@ -46,7 +46,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACRO_NAMES="$(MACROS)" \
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(TOP)_layout.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@ $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_STAGES=$(SYNTH_DIR)/stages $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 STAGES := 1_floorplan 2_power 3_scan_swap 4_place 5_cts 6_global_route 7_detailed_route 8_finish
@@ -59,6 +59,10 @@ $(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).sha256 | $(call previous,$(1))
 	$(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+
+# Netlist of a layout stage, for the equivalence check and gate-level simulation
+$(PNR_DIR)/%.v: $(PNR_DIR)/%.odb flow/netlist.tcl
+	NETLIST_STAGE=$* $(PNR) flow/netlist.tcl > $(PNR_DIR)/logs/netlist_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/netlist_$*.log; exit 1; }
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -112,8 +116,25 @@ ci-flow: $(PNR_DIR)/4_place.odb
 	CHECK_MODE=shift $(PNR) flow/ci_checks.tcl > $(PNR_DIR)/logs/ci_shift.log 2>&1 || { tail -30 $(PNR_DIR)/logs/ci_shift.log; exit 1; }
 	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
 
+# Core clock skew and SLVT share on the final layout. A check that exits
+# non-zero leaves a FAIL line, so a crash fails the target too.
+OWN_LAYOUT ?= $(PNR_DIR)/8_finish.def
+OWN_CHECKS := $(BUILD)/own_checks.txt
+own-checks:
+	@test -f $(OWN_LAYOUT) || { echo "no layout at $(OWN_LAYOUT)"; exit 1; }
+	@mkdir -p $(PNR_DIR)/logs
+	@rm -f $(PNR_DIR)/logs/own_skew.txt
+	@SKEW_LAYOUT=$(OWN_LAYOUT) SKEW_REPORT=$(PNR_DIR)/logs/own_skew.txt $(PNR) scripts/check_skew.tcl > $(PNR_DIR)/logs/own_skew.log 2>&1 \
+	  || echo "core clock skew: exit $$?, see $(PNR_DIR)/logs/own_skew.log: FAIL" >> $(PNR_DIR)/logs/own_skew.txt
+	@python3 scripts/check_vt_mix.py $(OWN_LAYOUT) > $(PNR_DIR)/logs/own_vt_mix.txt 2>&1 \
+	  || echo "vt mix: exit $$?: FAIL" >> $(PNR_DIR)/logs/own_vt_mix.txt
+	@cat $(PNR_DIR)/logs/own_skew.txt $(PNR_DIR)/logs/own_vt_mix.txt | tee $(OWN_CHECKS)
+	@! grep -q FAIL $(OWN_CHECKS)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS)
+
+include tools/verify.mk
 
 # Landing check: sources and bench, the flow through placement, equivalence of
 # its netlist, the early sign-off and the floorplan. Each step's verdict is
