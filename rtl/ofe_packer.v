@@ -32,7 +32,8 @@ module ofe_packer #(
     reg [POINTER_BITS:0] count_q;
 
     reg out_valid_q;
-    reg [ENTRY_BITS-1:0] out_q;
+    reg [3:0] out_side_q;
+    reg [31:0] out_data_q;
 
     // The output register loads whenever it may, so that flow_ready, which
     // arrives late in the cycle, only selects its input.
@@ -77,16 +78,26 @@ module ofe_packer #(
         end
     end
 
+    // The sideband bits are reset and load only real words, so they are never
+    // unknown after reset. The data may be, while flow_valid is low.
+    always @(posedge clk) begin
+        if (reset) begin
+            out_side_q <= 4'd0;
+        end else if (pop) begin
+            out_side_q <= entry_q[head_q][35:32];
+        end
+    end
+
     always @(posedge clk) begin
         if (take) begin
-            out_q <= entry_q[head_q];
+            out_data_q <= entry_q[head_q][31:0];
         end
     end
 
     assign flow_valid = out_valid_q;
-    assign flow_data = out_q[31:0];
-    assign flow_level = out_q[33:32];
-    assign flow_sof = out_q[34];
-    assign flow_eol = out_q[35];
+    assign flow_data = out_data_q;
+    assign flow_level = out_side_q[1:0];
+    assign flow_sof = out_side_q[2];
+    assign flow_eol = out_side_q[3];
 
 endmodule
