@@ -7,3 +7,4 @@ source constraints/clocks.sdc
 source constraints/derates.sdc
 source constraints/ports_shift.sdc
 source constraints/crossings.sdc
+source constraints/resets_shift.sdc

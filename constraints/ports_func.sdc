@@ -1,11 +1,12 @@
 # Ports in functional mode
 
 # scan_en and test_mode are held low in functional operation. Synthesis and
-# layout leave scan_en free and untimed, so that repair also sees the shift paths.
+# layout leave both free and untimed, so that repair also sees the shift paths
+# and buffers the two nets, which reach every scan flop and clock gate.
 if {![info exists scan_enable_free] || !$scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
-set_case_analysis 0 [get_ports test_mode]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
