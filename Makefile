@@ -159,3 +159,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Whole sign-off: every stage from a clean checkout to GDS, the command's run,
+# and the project's own checks of targets that it does not measure.
+signoff: gds
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks scan-sim xcheck EQUIV_STAGE=8_finish
+.PHONY: signoff ci ci-signoff-function ci-signoff-early

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one layout run of the full design at SS. Timing is the flow's own
+estimate unless the stage is sign-off, which extracts parasitics. Records of
+the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - GR overflow (tracks)
+     - router DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - synthesis
+     - +23 (estimate)
+     -
+     -
+     -
+     -
+     - 9,824
+     - r01_first_synthesis.rst
+   * - 2
+     - placement, no repair
+     - -51.7
+     - -577
+     - -9.0
+     -
+     -
+     - 10,137
+     - r02_placement.rst
+   * - 2b
+     - placement, setup repair
+     - 0.0
+     - 0.0
+     - -11.6
+     -
+     -
+     - 10,160
+     - r02_placement.rst
+   * - 3a
+     - global route, first tree
+     - -84
+     - -1,250
+     - -404
+     - 2,581
+     -
+     - 13,100
+     - r03_clock_tree.rst
+   * - 3b
+     - global route, fixed tree
+     - -7.5
+     - -7.5
+     - +10
+     - 2,689
+     -
+     - 12,900
+     - r03_clock_tree.rst
+   * - 4
+     - sign-off (extracted)
+     - +20.5
+     - 0
+     - -341 (shift, one crossing)
+     - 2,689
+     - 0
+     - 12,851
+     - r04_first_signoff.rst
