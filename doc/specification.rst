@@ -437,3 +437,12 @@ sign-off is given those pad footprints as sources (``scripts/power_sources.py``
 writes them from the same settings). The static drop must stay within 2% of the
 supply on each rail, with the macros counted at 3 mW (256x256) and 1.5 mW
 (256x128).
+
+RTL freeze
+----------
+
+The RTL was frozen once the first routed layouts had been through the whole
+sign-off. Its last change before the freeze is the packer's reset of the flow
+sideband bits (commit 182a768), which the four-state simulation called for.
+A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and goes through the plan review table.
