@@ -66,6 +66,45 @@ proc move_beside {buffer driver} {
     $buffer setLocation [$box xMax] [$box yMin]
 }
 
+# A long clock wire to an SRAM is slow (its delay grows with the square of its
+# length, 113 ps over 150 um on M5), so repeaters go along it, one every
+# sram_clock_repeat microns. They are made anew for each trial.
+proc lay_repeaters {buffer sram pin_x pin_y name} {
+    global block master dbu sram_clock_repeat
+    set box [$buffer getBBox]
+    set start_x [$box xMin]
+    set start_y [$box yMin]
+    set length [expr {(abs($pin_x - $start_x) + abs($pin_y - $start_y)) / double($dbu)}]
+    set count [expr {int($length / $sram_clock_repeat)}]
+    set net [[$buffer findITerm Y] getNet]
+    set made {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set share [expr {double($i) / ($count + 1)}]
+        set repeater [odb::dbInst_create $block $master ${name}_repeat$i]
+        $repeater setLocation [expr {int($start_x + $share * ($pin_x - $start_x))}] [expr {int($start_y + $share * ($pin_y - $start_y))}]
+        $repeater setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${name}_$i]
+        $next setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $next
+        lappend made $repeater $next
+        set net $next
+    }
+    [$sram findITerm clk] disconnect
+    [$sram findITerm clk] connect $net
+    return $made
+}
+
+proc clear_repeaters {made sram clock_net} {
+    [$sram findITerm clk] disconnect
+    foreach {repeater net} $made {
+        foreach iterm [$repeater getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
+    [$sram findITerm clk] connect $clock_net
+}
+
 dict for {inst net} $sram_clocks {
     set name [string map {. _ / _} [$inst getName]]_clock
     set pin [[$inst findITerm clk] getBBox]
@@ -77,7 +116,8 @@ dict for {inst net} $sram_clocks {
         if {$time eq ""} continue
         set box [[$output getInst] getBBox]
         set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / double($dbu)}]
-        set guess [expr {$time + $sram_clock_buffer_delay + $sram_clock_ps_per_um * $distance}]
+        set stages [expr {1 + int($distance / $sram_clock_repeat)}]
+        set guess [expr {$time + $stages * $sram_clock_buffer_delay + $sram_clock_ps_per_um * $distance}]
         lappend ranked [list [expr {abs($guess - $target)}] $output]
     }
     if {![llength $ranked]} {
@@ -94,16 +134,19 @@ dict for {inst net} $sram_clocks {
         set output [lindex $entry 1]
         move_beside $buffer [$output getInst]
         [$buffer findITerm A] connect [$output getNet]
+        set made [lay_repeaters $buffer $inst $pin_x $pin_y $name]
         estimate_parasitics -placement
         set time [pin_arrival [$inst getName]/clk]
         if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
             set best $output
             set best_time $time
         }
+        clear_repeaters $made $inst $clock_net
         [$buffer findITerm A] disconnect
     }
     move_beside $buffer [$best getInst]
     [$buffer findITerm A] connect [$best getNet]
+    lay_repeaters $buffer $inst $pin_x $pin_y $name
     puts "SRAM clock: [$inst getName] from [[$best getInst] getName], [format %.1f $best_time] ps against flops at [format %.1f $mean] ps"
 }
 global_connect

@@ -93,7 +93,8 @@ set cts_max_slew 50
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_skew 25
-set sram_clock_ps_per_um 0.5
+set sram_clock_ps_per_um 0.25
+set sram_clock_repeat 40.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer_delay 20
 set sram_clock_trials 5
