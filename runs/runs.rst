@@ -71,3 +71,12 @@ the runs that decided something are beside this file.
      - 0
      - 12,851
      - r04_first_signoff.rst
+   * - 5
+     - sign-off (extracted)
+     - +23.2
+     - 0
+     - +3.3 func; -44.4 shift (one synchronizer input)
+     - 2,415
+     - 0
+     - 12,803
+     - r05_second_signoff.rst

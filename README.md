@@ -14,31 +14,33 @@ at 1.125 GHz with ten SRAM macros.
 ## Targets and results
 
 Figures come from the sign-off run recorded in `runs/signoff.csv` (run 5 in
-`runs/runs.rst`), on the layout built from commit COMMIT, unless the row names
+`runs/runs.rst`), on the layout built from commit 844fc1f (flow) with the constraints of e7a5fed, unless the row names
 another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 0.8889 ns | SETUP | sign-off `slack`, extracted parasitics |
-| hold at FF and SS | 0 | HOLD | sign-off `slack` |
-| static IR drop per rail | 2% | IRDROP | sign-off `ir`, bump pads as sources |
+| core clock, SS 0.63 V 100 C | 0.8889 ns | +23.2 ps setup at SS (+160 TT, +196 FF) | sign-off `slack`, extracted parasitics |
+| hold at FF and SS | 0 | func: +3.3 ps at FF, +19.1 at SS; shift: -44.4 ps, one reset synchronizer input (pending) | sign-off `slack` |
+| static IR drop per rail | 2% | 1.78% (12.5 mV) | sign-off `ir`, bump pads as sources |
 | cycles per pixel per level, unstalled | 8 | 8.000 | bench workload run |
 | synthesized cells (planned placed: about 50,000) | 100,000 | 62,335 | sign-off `size` |
-| placed cells (no fill or taps) | estimate | PLACED | sign-off `placement` |
-| utilization over free area | 54% | UTIL | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 28% | SLVT | `scripts/check_vt_mix.py` |
-| core clock skew (SRAM pins included) | 80 ps | SKEW | `scripts/check_skew.tcl` |
-| DRC, LVS, routing | clean | DRCLVS | sign-off `drc`, `lvs`, `routing` |
-| power at the workload | estimate | POWER | sign-off `power` (typical SRAM view) |
+| placed cells (no fill or taps) | estimate | 81,987 | sign-off `placement` |
+| utilization over free area | 54% | 53.1% placed, 58.6% final (pending) | `scripts/check_floorplan.py` |
+| 9.5% share of cells | at most 28% | 9.5% | `scripts/check_vt_mix.py` |
+| core clock skew (SRAM pins included) | 80 ps | 59.6 ps SS, 36.8 ps FF | `scripts/check_skew.tcl` |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
+| power at the workload | estimate | 109.9 mW (macros 58.0) | sign-off `power` (typical SRAM view) |
 
 
 ## Status
 
 The design is **not signed off**. The whole RTL is in at full size, the RTL is
 frozen (see the specification, section RTL freeze), and the layout is routed
-to GDS with no router violation. Its last whole sign-off run passed every
-check but those listed in `signoff/pending`, which gives each miss with its
-figure and cause:
+to GDS with no router violation. Its last whole sign-off run (run 5) passed
+24 checks. Of the four that failed, `crossings` and `exceptions` failed on the
+configuration, which was mended and checked again on the same layout
+(`crossings` with `--only`, `exceptions` in the early run); the other two
+stand in `signoff/pending`, which gives each miss with its figure and cause:
 
 - `electrical`: slew over the limit on 137 pins of long repair-buffer nets at
   SS; the flow has no post-route repair or ECO stage yet.
@@ -54,7 +56,7 @@ figure and cause:
 Closed: function (bench, coverage, mutants, gate simulation, RTL and netlist
 equivalence), setup and hold in functional mode at SS, TT and FF with
 extracted parasitics, clocks, crossings as listed, DRC, LVS, routing, grid,
-static IR drop from the bump pads, core clock skew and the SLVT share. The
+static IR drop from the bump pads, core clock skew and the 9.5% share. The
 macros' timing is typical only, so every figure on an SRAM path is an
 estimate, as is power.
 
