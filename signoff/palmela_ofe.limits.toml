@@ -96,3 +96,23 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 8.0
+
+# Sustained throughput of each pyramid level, unstalled rows only
+[[goal]]
+figure = "bench_cycles_per_pixel_l0"
+max = 8.0
+
+[[goal]]
+figure = "bench_cycles_per_pixel_l1"
+max = 8.0
+
+[[goal]]
+figure = "bench_cycles_per_pixel_l2"
+max = 8.0
+
+# Outline fixed at RTL freeze: 288.576 x 192.240 um (3:2), sized for 54%
+# utilization over the area that macros, halos and the keep-out leave
+[[goal]]
+figure = "die_area_um2"
+min = 55470
+max = 55480
