@@ -24,6 +24,7 @@ OP_READY_LOW = 0x07
 OP_FEAT = 0x08
 OP_MEASURE = 0x09
 OP_READY_HOLD = 0x0A
+OP_READY_WINDOW = 0x0B
 OP_END = 0x0F
 
 READY_ALWAYS = 0
@@ -332,6 +333,11 @@ class Case:
         beats = sum(1 for op in self.ops[index + 1:] if op >> 152 == OP_BEAT)
         self.ops[index] |= beats
 
+    def ready_window(self, first, stop, low_max, high_max):
+        """From flow word first until word stop is due, flow_ready alternates random low runs of 1 to
+        low_max cycles and high runs of 1 to high_max cycles."""
+        return (OP_READY_WINDOW << 152) | first | (stop << 32) | (low_max << 64) | (high_max << 80)
+
     def feat(self, percent, longest):
         self.emit(OP_FEAT, 0, 0, percent | (longest << 8))
 
@@ -378,26 +384,106 @@ def distinct_rows(case, scene, level, number, options):
 
 # Runs
 
+# The workload run: a sustained stream in the interface's order with random stalls on both streams.
+# Feature beats: before each beat the bench idles with WORKLOAD_FEAT[0] percent chance, 1 to
+# WORKLOAD_FEAT[1] cycles at a time, so feat_valid is low in about 17 percent of the cycles.
+# Two rows come with far longer gaps (WORKLOAD_STARVE), so that the engine runs dry before them.
+# flow_ready: back-pressure windows over random spans of the flow words, in each of which flow_ready
+# alternates random low runs (up to hundreds of cycles, so the output FIFO fills and the engine stalls)
+# and short high runs; flow_ready is low in about 25 percent of the cycles. The windows are drawn
+# so that each level keeps at least WORKLOAD_MEASURED rows that the bench's throughput rule counts.
+WORKLOAD_GROUPS = 7
+WORKLOAD_FEAT = (40, 3)
+WORKLOAD_STARVE = (75, 8)
+WORKLOAD_WINDOW_SHARE = 0.22
+WORKLOAD_RUNS = ((400, 12), (160, 8), (60, 20), (12, 6))
+WORKLOAD_MEASURED = 4
+WORKLOAD_RATES = ((1, 8, 12), (1, 6, -20), (0, 10, 30), (1, 7, 0), (0, 9, -12), (1, 5, 25), (-1, 8, 6))
+
+
+def workload_rows(case):
+    """(level, first word, last word) of each current row, in output order."""
+    rows = []
+    first = 0
+    for index, word in enumerate(case.words):
+        if word[5]:
+            rows.append((word[3], first, index))
+            first = index + 1
+    return rows
+
+
+def workload_counted(rows, windows, starved):
+    """Rows of each level that the bench's rule counts, assuming flow_ready low all through each window.
+    Row m counts when flow_ready stayed high from the flow_eol of row m - 2 on, that is no window
+    holds a word after that flow_eol up to row m's own; a starved row and the row after it are left out."""
+    counted = [0, 0, 0]
+    for index in range(2, len(rows)):
+        after, last = rows[index - 2][2] + 1, rows[index][2]
+        if any(first <= last and stop > after for first, stop, _, _ in windows):
+            continue
+        if index in starved or index - 1 in starved:
+            continue
+        counted[rows[index][0]] += 1
+    return counted
+
+
+def workload_windows(case, rows, starved):
+    total = rows[-1][2] + 1
+    for _ in range(200):
+        windows = []
+        stop = 0
+        for level, first, last in rows:
+            width = last - first + 1
+            if first < stop or case.rng.random() >= WORKLOAD_WINDOW_SHARE:
+                continue
+            start = first + int(case.rng.integers(0, width // 2))
+            stop = min(total, start + int(case.rng.integers(width // 4, width + 1)))
+            low_max, high_max = WORKLOAD_RUNS[int(case.rng.integers(len(WORKLOAD_RUNS)))]
+            windows.append((start, stop, low_max, high_max))
+        counted = workload_counted(rows, windows, starved)
+        if min(counted) >= WORKLOAD_MEASURED:
+            return windows, counted
+    raise AssertionError("workload: no draw of back-pressure windows leaves enough rows to measure")
+
+
 def run_workload():
     case = Case("workload", 11)
     rows = 48
     scene = Scene(case.rng, rows)
-    case.ready(READY_BURSTS, percent=45, period=12000, burst=900)
-    case.feat(25, 3)
+    case.feat(*WORKLOAD_FEAT)
     case.registers(gain_x=1024, gain_y=4096, gain_roll=8, rows=rows)
-    case.sample(1, 8, 12)
+    case.sample(*WORKLOAD_RATES[0])
     case.measure()
-    case.frame(scene, rows, [0])
-    case.sample(1, 6, -20)
-    case.group_rows(scene, rows, 1)
-    case.sample(0, 10, 30)
-    case.group_rows(scene, rows, 2)
-    case.sample(1, 7, 0)
-    for level, number in ((2, 3), (1, 6), (0, 12), (0, 13)):
-        if number + 5 < rows * HEIGHT_SCALE[level]:
-            case.previous(scene, level, number + 5)
-        case.current(scene, level, number)
+    windows_at = len(case.ops)
+    case.frame(scene, rows, [], start=True)
+    # current rows in output order; the L1 rows right after the L2 rows of groups 2 and 5 starve
+    starve = {(1, 4), (1, 10)}
+    starved = set()
+    count = 0
+    for group in range(WORKLOAD_GROUPS):
+        if group > 0:
+            case.sample(*WORKLOAD_RATES[group])
+        order = [(2, group), (1, 2 * group), (0, 4 * group), (0, 4 * group + 1),
+                 (1, 2 * group + 1), (0, 4 * group + 2), (0, 4 * group + 3)]
+        for level, number in order:
+            if (level, number) in starve:
+                case.feat(*WORKLOAD_STARVE)
+                starved.add(count)
+            if number + 5 < rows * HEIGHT_SCALE[level]:
+                case.previous(scene, level, number + 5)
+            case.current(scene, level, number)
+            if (level, number) in starve:
+                case.feat(*WORKLOAD_FEAT)
+            count += 1
     case.end()
+
+    output = workload_rows(case)
+    assert len(output) == count
+    windows, counted = workload_windows(case, output, starved)
+    case.ops[windows_at:windows_at] = [case.ready_window(*window) for window in windows]
+    print(f"workload: {len(output)} rows, {len(windows)} back-pressure windows over "
+          f"{sum(stop - first for first, stop, _, _ in windows)} of {len(case.words)} words, "
+          f"rows counted at least L0 {counted[0]}, L1 {counted[1]}, L2 {counted[2]}")
     return case
 
 

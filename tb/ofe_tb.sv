@@ -7,6 +7,7 @@ module ofe_tb;
   localparam int WORDS_MAX = 16384;
   localparam int ROWS_MAX = 4096;
   localparam int TRIGGERS_MAX = 256;
+  localparam int WINDOWS_MAX = 256;
 
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_FAB = 8'h02;
@@ -18,6 +19,7 @@ module ofe_tb;
   localparam logic [7:0] OP_FEAT = 8'h08;
   localparam logic [7:0] OP_MEASURE = 8'h09;
   localparam logic [7:0] OP_READY_HOLD = 8'h0A;
+  localparam logic [7:0] OP_READY_WINDOW = 8'h0B;
   localparam logic [7:0] OP_END = 8'h0F;
 
   localparam int READY_ALWAYS = 0;
@@ -26,6 +28,10 @@ module ofe_tb;
   localparam int READY_BURSTS = 3;
 
   localparam int WATCHDOG_CYCLES = 40000;
+
+  // Rows that must qualify for the throughput figures: over all levels, and of each level
+  localparam int MEASURED_MIN = 5;
+  localparam int LEVEL_MEASURED_MIN = 3;
 
   // Ports
   logic clk_core = 1'b0;
@@ -134,12 +140,25 @@ module ofe_tb;
   int measured = 0;
   longint measured_cycles = 0;
   longint measured_pixels = 0;
+  int level_measured [0:2] = '{0, 0, 0};
+  longint level_cycles [0:2] = '{0, 0, 0};
+  longint level_pixels [0:2] = '{0, 0, 0};
+  int spacing_errors = 0;
+  string spacing_error = "";
+  bit spacing_told = 1'b0;
+
+  // Stall shares: feat_valid low while the stream still has beats to offer, flow_ready low
+  bit beats_due = 1'b0;
+  int last_beat_pc = -1;
+  int unsigned gap_cycles = 0;
+  int unsigned ready_low_cycles = 0;
 
   bit failed = 1'b0;
 
   task automatic fail(input string what);
     if (failed) return;
     failed = 1'b1;
+    if (spacing_errors > 0 && !spacing_told) $display("error: %s", spacing_error);
     $display("error: %s (test %s, cycle %0d, time %0t, word %0d, beat %0d)", what, test, cycle, $time, ptr,
              beats_taken);
     $display("BENCH FAIL");
@@ -168,6 +187,10 @@ module ofe_tb;
     cycle <= cycle + 1;
     last_core_edge = $realtime;
     if (!flow_ready) last_ready_low = cycle;
+    if (armed && rst_core_n) begin
+      if (beats_due && !feat_valid) gap_cycles = gap_cycles + 1;
+      if (!flow_ready) ready_low_cycles = ready_low_cycles + 1;
+    end
 
     // core reset: ports closed from the fourth edge, ready back within eight after the rise
     if (!rst_core_n) begin
@@ -275,12 +298,19 @@ module ofe_tb;
       if (last_ready_low < eol_time[eol_count - 2]
           && row_end[eol_count] + 3 * previous_width < eol_time[eol_count - 1]) begin
         interval = cycle - eol_time[eol_count - 1];
-        if (interval != 8 * width)
-          fail($sformatf("row %0d of width %0d ended %0d cycles after the row before, not %0d",
-                         eol_count, width, interval, 8 * width));
+        // Kept until the end of the run, so that the figures show what was measured.
+        if (interval != 8 * width) begin
+          if (spacing_errors == 0)
+            spacing_error = $sformatf("row %0d (L%0d) of width %0d ended %0d cycles after the row before, not %0d (cycle %0d)",
+                                      eol_count, level, width, interval, 8 * width, cycle);
+          spacing_errors = spacing_errors + 1;
+        end
         measured = measured + 1;
         measured_cycles = measured_cycles + longint'(interval);
         measured_pixels = measured_pixels + longint'(width);
+        level_measured[level] = level_measured[level] + 1;
+        level_cycles[level] = level_cycles[level] + longint'(interval);
+        level_pixels[level] = level_pixels[level] + longint'(width);
       end
     end
     eol_count = eol_count + 1;
@@ -304,10 +334,25 @@ module ofe_tb;
   int trigger_tail = 0;
   int forced_low = 0;
   int hold_beats = 0;
+  // Back-pressure windows: from word window_from to word window_to (not included), flow_ready
+  // alternates random low runs (1 to window_low cycles) and high runs (1 to window_high cycles).
+  int window_from [0:WINDOWS_MAX-1];
+  int window_to [0:WINDOWS_MAX-1];
+  int window_low [0:WINDOWS_MAX-1];
+  int window_high [0:WINDOWS_MAX-1];
+  int window_head = 0;
+  int window_tail = 0;
+  int window_run = 0;
+  bit window_in_low = 1'b0;
 
   // A hold ends only once its beats are taken, so a block that refuses beats
   // no waiting row needs while the output is stalled hangs and the watchdog fails it.
   always @(negedge clk_core) begin
+    while (window_head != window_tail && ptr >= window_to[window_head]) begin
+      window_head = window_head + 1;
+      window_run = 0;
+      window_in_low = 1'b0;
+    end
     if (beats_taken < hold_beats) begin
       flow_ready = 1'b0;
     end else if (forced_low > 0) begin
@@ -317,6 +362,13 @@ module ofe_tb;
       flow_ready = 1'b0;
       forced_low = trigger_cycles[trigger_head] - 1;
       trigger_head = trigger_head + 1;
+    end else if (window_head != window_tail && ptr >= window_from[window_head]) begin
+      if (window_run == 0) begin
+        window_in_low = !window_in_low;
+        window_run = $urandom_range(window_in_low ? window_low[window_head] : window_high[window_head], 1);
+      end
+      flow_ready = !window_in_low;
+      window_run = window_run - 1;
     end else begin
       case (ready_mode)
         READY_RANDOM: flow_ready = $urandom_range(99) >= ready_percent;
@@ -565,6 +617,7 @@ module ofe_tb;
         @(negedge clk_core);
         pc = resume_pc;
       end
+      beats_due = pc <= last_beat_pc;
       op = ops[pc];
       code = op[159:152];
       flags = op[151:144];
@@ -646,8 +699,18 @@ module ofe_tb;
           hold_beats = beats_taken + int'(data[31:0]);
           pc = pc + 1;
         end
+        OP_READY_WINDOW: begin
+          if (window_tail >= WINDOWS_MAX) fail("too many back-pressure windows");
+          window_from[window_tail] = int'(data[31:0]);
+          window_to[window_tail] = int'(data[63:32]);
+          window_low[window_tail] = data[79:64] == 16'd0 ? 1 : int'(data[79:64]);
+          window_high[window_tail] = data[95:80] == 16'd0 ? 1 : int'(data[95:80]);
+          window_tail = window_tail + 1;
+          pc = pc + 1;
+        end
         OP_END: begin
           total_words = int'(data[31:0]);
+          beats_due = 1'b0;
           return;
         end
         default: fail($sformatf("unknown op %h at %0d", code, pc));
@@ -667,13 +730,31 @@ module ofe_tb;
       fail($sformatf("gyro sample phases %b, asked for %b", phase_hits, phase_asked));
       return;
     end
+    $display("ofe_tb: %0d cycles, feature gaps %0.1f%% of cycles, flow back-pressure %0.1f%% of cycles", cycle,
+             100.0 * real'(gap_cycles) / real'(cycle), 100.0 * real'(ready_low_cycles) / real'(cycle));
     if (measuring) begin
-      if (measured < 5) begin
+      $display("ofe_tb: %0d unstalled rows measured: L0 %0d, L1 %0d, L2 %0d", measured, level_measured[0],
+               level_measured[1], level_measured[2]);
+      if (measured < MEASURED_MIN) begin
         fail($sformatf("only %0d rows qualified for the throughput figure", measured));
         return;
       end
+      for (int level = 0; level < 3; level++) begin
+        if (level_measured[level] < LEVEL_MEASURED_MIN) begin
+          fail($sformatf("only %0d rows of L%0d qualified for the throughput figure of the level",
+                         level_measured[level], level));
+          return;
+        end
+      end
       $display("FIGURE cycles_per_pixel %0.3f", real'(measured_cycles) / real'(measured_pixels));
-      $display("ofe_tb: %0d unstalled rows measured", measured);
+      for (int level = 0; level < 3; level++)
+        $display("FIGURE cycles_per_pixel_l%0d %0.3f", level, real'(level_cycles[level]) / real'(level_pixels[level]));
+      if (spacing_errors > 0) begin
+        spacing_told = 1'b1;
+        fail($sformatf("%0d of %0d measured rows were not 8 W cycles after the row before; the first: %s",
+                       spacing_errors, measured, spacing_error));
+        return;
+      end
     end
     $display("ofe_tb: %0d beats, %0d flow words, %0d cycles", beats_taken, ptr, cycle);
     $display("BENCH PASS");
@@ -720,6 +801,10 @@ module ofe_tb;
     for (int g = 0; g < 256; g++) possible[g] = 2'b11;
     $readmemh({"tests/cases/", test, "/ops.hex"}, ops);
     $readmemh({"tests/cases/", test, "/words.hex"}, words);
+    for (int i = 0; i < OPS_MAX; i++) begin
+      if (ops[i][159:152] == OP_END) break;
+      if (ops[i][159:152] == OP_BEAT) last_beat_pc = i;
+    end
     $display("ofe_tb: test %s, seed %0d, core period %0.4f ns, fabric period %0.3f ns", test, seed,
              core_period, fab_period);
 
