@@ -116,20 +116,38 @@ ci-flow: $(PNR_DIR)/4_place.odb
 	CHECK_MODE=shift $(PNR) flow/ci_checks.tcl > $(PNR_DIR)/logs/ci_shift.log 2>&1 || { tail -30 $(PNR_DIR)/logs/ci_shift.log; exit 1; }
 	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
 
-# Core clock skew and SLVT share on the final layout. A check that exits
-# non-zero leaves a FAIL line, so a crash fails the target too.
+# Own checks of the final layout: core clock skew, SLVT share, floorplan and
+# utilization, and the scan chains traced through the layout's nets. Each fails
+# on a crash or a missing input as on a miss.
 OWN_LAYOUT ?= $(PNR_DIR)/8_finish.def
-OWN_CHECKS := $(BUILD)/own_checks.txt
+OWN_LOGS ?= $(PNR_DIR)/logs
+OWN_NEEDS_LAYOUT = @test -f $(OWN_LAYOUT) || { echo "$@: no layout at $(OWN_LAYOUT): FAIL"; exit 1; }
+
+check-skew:
+	$(OWN_NEEDS_LAYOUT)
+	@mkdir -p $(OWN_LOGS)
+	@rm -f $(OWN_LOGS)/own_skew.txt
+	@SKEW_LAYOUT=$(OWN_LAYOUT) SKEW_REPORT=$(OWN_LOGS)/own_skew.txt $(PNR) scripts/check_skew.tcl > $(OWN_LOGS)/own_skew.log 2>&1; \
+	  status=$$?; cat $(OWN_LOGS)/own_skew.txt 2>/dev/null || tail -20 $(OWN_LOGS)/own_skew.log; \
+	  test $$status -eq 0 && grep -q '^core clock skew: .*: PASS$$' $(OWN_LOGS)/own_skew.txt \
+	  || { echo "core clock skew: exit $$status, see $(OWN_LOGS)/own_skew.log: FAIL"; exit 1; }
+
+check-vt-mix:
+	$(OWN_NEEDS_LAYOUT)
+	python3 scripts/check_vt_mix.py $(OWN_LAYOUT)
+
+check-final:
+	$(OWN_NEEDS_LAYOUT)
+	python3 scripts/check_floorplan.py --only floorplan $(OWN_LAYOUT)
+
+scan-trace:
+	$(OWN_NEEDS_LAYOUT)
+	python3 scripts/check_floorplan.py --only scan $(OWN_LAYOUT)
+
 own-checks:
-	@test -f $(OWN_LAYOUT) || { echo "no layout at $(OWN_LAYOUT)"; exit 1; }
-	@mkdir -p $(PNR_DIR)/logs
-	@rm -f $(PNR_DIR)/logs/own_skew.txt
-	@SKEW_LAYOUT=$(OWN_LAYOUT) SKEW_REPORT=$(PNR_DIR)/logs/own_skew.txt $(PNR) scripts/check_skew.tcl > $(PNR_DIR)/logs/own_skew.log 2>&1 \
-	  || echo "core clock skew: exit $$?, see $(PNR_DIR)/logs/own_skew.log: FAIL" >> $(PNR_DIR)/logs/own_skew.txt
-	@python3 scripts/check_vt_mix.py $(OWN_LAYOUT) > $(PNR_DIR)/logs/own_vt_mix.txt 2>&1 \
-	  || echo "vt mix: exit $$?: FAIL" >> $(PNR_DIR)/logs/own_vt_mix.txt
-	@cat $(PNR_DIR)/logs/own_skew.txt $(PNR_DIR)/logs/own_vt_mix.txt | tee $(OWN_CHECKS)
-	@! grep -q FAIL $(OWN_CHECKS)
+	@failed=0; for step in check-skew check-vt-mix; do $(MAKE) --no-print-directory $$step || failed=1; done; exit $$failed
+
+.PHONY: check-skew check-vt-mix check-final scan-trace
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS)
@@ -163,6 +181,36 @@ ci:
 # Whole sign-off: every stage from a clean checkout to GDS, the command's run,
 # and the project's own checks of targets that it does not measure.
 signoff: gds
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory own-checks scan-sim xcheck EQUIV_STAGE=8_finish
+	$(MAKE) --no-print-directory signoff-steps
+
+# Every step runs whatever the ones before it gave, and the summary at the end
+# fails the target unless all passed. A check passes on exit 0 alone, and the
+# command only on exit 0 with the verdict PASS: OPEN (every miss is on the
+# pending list) is shown as such and fails the target too, since the design is
+# not signed off then.
+SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF_CHECKS ?= check-skew check-vt-mix check-final scan-trace scan-sim xcheck
+SIGNOFF_STEPS ?= $(BUILD)/signoff_steps
+
+signoff-steps:
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_STEPS)/signoff-run.log; echo $${PIPESTATUS[0]} > $(SIGNOFF_STEPS)/signoff-run.status
+	@mkdir -p $(SIGNOFF_STEPS); for step in $(SIGNOFF_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step SCAN_STAGE=8_finish XCHECK_NETLIST=$(PNR_DIR)/8_finish.v 2>&1 | tee $(SIGNOFF_STEPS)/$$step.log; \
+	  echo $${PIPESTATUS[0]} > $(SIGNOFF_STEPS)/$$step.status; \
+	done
+	@echo "== summary"; failed=0; \
+	status=$$(cat $(SIGNOFF_STEPS)/signoff-run.status 2>/dev/null); \
+	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STEPS)/signoff-run.log 2>/dev/null | tail -1 | cut -d' ' -f2); \
+	case "$$status $$verdict" in "0 PASS") result=PASS;; "0 OPEN") result=OPEN; failed=$$((failed + 1));; *) result=FAIL; failed=$$((failed + 1));; esac; \
+	printf '%-13s %s  verdict %s, exit %s\n' signoff-run $$result "$${verdict:-missing}" "$${status:-missing}"; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  status=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null); \
+	  if [ "$$status" = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-13s %s  exit %s\n' $$step $$result "$${status:-missing}"; \
+	done; \
+	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) steps failed"; \
+	test $$failed -eq 0
+.PHONY: signoff-steps
 .PHONY: signoff ci ci-signoff-function ci-signoff-early

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Hold a placed palmela_ofe DEF and the layout settings to the floorplan and scan targets."""
+"""Hold a placed or finished palmela_ofe DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
+import gzip
 import os
 import re
 import subprocess
@@ -58,7 +59,7 @@ def read_lef_masters(paths):
                     continue
                 if fields[0] == "MACRO":
                     name = fields[1]
-                    masters[name] = {"size": None, "class": "", "pins": {}}
+                    masters[name] = {"size": None, "class": "", "pins": {}, "directions": {}, "supplies": set()}
                 elif name and fields[0] == "SIZE":
                     masters[name]["size"] = (float(fields[1]), float(fields[3]))
                 elif name and fields[0] == "CLASS":
@@ -66,11 +67,72 @@ def read_lef_masters(paths):
                 elif name and fields[0] == "PIN":
                     in_pin = fields[1]
                     masters[name]["pins"][in_pin] = []
+                elif name and in_pin and fields[0] == "DIRECTION":
+                    masters[name]["directions"][in_pin] = fields[1]
+                elif name and in_pin and fields[0] == "USE" and fields[1] in ("POWER", "GROUND"):
+                    masters[name]["supplies"].add(in_pin)
                 elif name and in_pin and fields[0] == "RECT":
                     masters[name]["pins"][in_pin].append([float(v) for v in fields[1:5]])
                 elif name and fields[0] == "END" and len(fields) > 1 and fields[1] == in_pin:
                     in_pin = None
     return masters
+
+
+def liberty_paths(settings):
+    tag = words(settings["corner_tags"])[1]
+    paths = []
+    for group in words(settings["lib_groups"]):
+        for vt in words(settings["lib_vts"]):
+            name = "asap7sc7p5t_" + group.replace("%s", vt, 1).replace("%s", tag, 1)
+            paths.append(os.path.join(settings["platform"], "lib", "NLDM", name))
+    return paths
+
+
+def read_functions(path, wanted):
+    functions = {}
+    cell = pin = None
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as liberty:
+        for line in liberty:
+            line = line.strip()
+            if line.startswith("cell ("):
+                cell = line[6:line.index(")")].strip().strip('"')
+                pin = None
+            elif cell in wanted and line.startswith("pin ("):
+                pin = line[5:line.index(")")].strip().strip('"')
+            elif cell in wanted and pin and line.startswith("function"):
+                functions.setdefault(cell, {})[pin] = line.split(":", 1)[1].strip().rstrip(";").strip().strip('"')
+    return functions
+
+
+def repeater_table(masters, used, settings):
+    """Single-input cells among the masters in use, as master -> (input, output, inverts)."""
+    candidates = {}
+    for name in used:
+        master = masters.get(name)
+        if master is None or not master["class"].startswith("CORE") or master["class"] in ("CORE WELLTAP", "CORE SPACER"):
+            continue
+        signal = {pin: way for pin, way in master["directions"].items() if pin not in master["supplies"]}
+        inputs = [pin for pin, way in signal.items() if way == "INPUT"]
+        outputs = [pin for pin, way in signal.items() if way == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1 and len(signal) == 2:
+            candidates[name] = (inputs[0], outputs[0])
+
+    # Polarity comes from the Liberty function. The smallest libraries go
+    # first and reading stops once every candidate is known.
+    repeaters, unknown = {}, set(candidates)
+    for path in sorted(liberty_paths(settings), key=os.path.getsize):
+        if not unknown:
+            break
+        for cell, pins in read_functions(path, unknown).items():
+            pin_in, pin_out = candidates[cell]
+            function = pins.get(pin_out, "").replace(" ", "")
+            if function in (pin_in, f"({pin_in})"):
+                repeaters[cell] = (pin_in, pin_out, False)
+            elif function in (f"!{pin_in}", f"(!{pin_in})", f"{pin_in}'"):
+                repeaters[cell] = (pin_in, pin_out, True)
+            unknown.discard(cell)
+    return repeaters, unknown
 
 
 def statements(section):
@@ -105,8 +167,10 @@ def read_def(path):
         fields = item.split()
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
         layer = re.search(r"\+ LAYER (\S+)", item)
+        direction = re.search(r"\+ DIRECTION (\S+)", item)
         design["pins"][fields[1]] = {
             "special": "+ SPECIAL" in item,
+            "direction": direction.group(1) if direction else None,
             "at": (int(place.group(2)), int(place.group(3))) if place else None,
             "layer": layer.group(1) if layer else None,
         }
@@ -141,13 +205,72 @@ class Report:
     def add(self, check, ok, detail):
         self.rows.append((check, ok, detail))
 
+    def note(self, line):
+        self.rows.append((None, None, line))
+
+    def checks(self):
+        return [row for row in self.rows if row[0] is not None]
+
     def failed(self):
-        return [row for row in self.rows if not row[1]]
+        return [row for row in self.checks() if row[1] is False]
+
+    def skipped(self):
+        return [row for row in self.checks() if row[1] is None]
 
     def show(self):
-        width = max(len(row[0]) for row in self.rows)
+        width = max((len(row[0]) for row in self.checks()), default=0)
         for check, ok, detail in self.rows:
-            print(f"{'pass' if ok else 'FAIL'}  {check:<{width}}  {detail}")
+            if check is None:
+                print(f"      {detail}")
+            else:
+                print(f"{'pass' if ok else 'skip' if ok is None else 'FAIL'}  {check:<{width}}  {detail}")
+
+
+def cell_groups(netlist, clock_ports, hold_cells):
+    """Standard cells by origin, as group -> (cells, area in um2)."""
+    design, masters, repeaters = netlist.design, netlist.masters, netlist.repeaters
+
+    tree = set()
+    queue = [netlist.net_at[("PIN", port)] for port in clock_ports if ("PIN", port) in netlist.net_at]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for comp, pin in netlist.nets.get(net, []):
+            if comp == "PIN":
+                continue
+            master = netlist.master(comp)
+            if master in repeaters and pin == repeaters[master][0]:
+                tree.add(comp)
+                queue.append(netlist.net_at.get((comp, repeaters[master][1])))
+            elif master.startswith("ICG") and pin == "CLK":
+                queue.append(netlist.net_at.get((comp, "GCLK")))
+
+    groups = {name: [0, 0.0] for name in
+              ("logic and flops", "tap cells", "clock tree", "hold", "repair and port buffers", "fill and decap")}
+    for name, comp in design["components"].items():
+        master = masters[comp["master"]]
+        if not master["class"].startswith("CORE"):
+            continue
+        if master["class"] == "CORE SPACER":
+            group = "fill and decap"
+        elif master["class"] == "CORE WELLTAP":
+            group = "tap cells"
+        elif name in tree:
+            group = "clock tree"
+        elif comp["master"] in hold_cells or name.startswith("hold"):
+            group = "hold"
+        # Synthesis names its cells _N_ or after their register, and repair by
+        # a prefix such as rebuffer, split or input.
+        elif comp["master"] in repeaters and not re.match(r"_|\\|.*[.$]", name):
+            group = "repair and port buffers"
+        else:
+            group = "logic and flops"
+        groups[group][0] += 1
+        groups[group][1] += master["size"][0] * master["size"][1]
+    return {name: tuple(value) for name, value in groups.items()}
 
 
 def overlaps(a, b):
@@ -183,105 +306,144 @@ def pin_edge(master, orient):
     return edge
 
 
-def trace_chains(design, masters, count):
-    loads = {}
-    for net, pins in design["nets"].items():
-        for comp, pin in pins:
-            loads.setdefault((comp, pin), net)
-    net_pins = design["nets"]
+def is_scan_flop(master):
+    return master.startswith("SDFH")
 
-    def net_of(comp, pin):
-        return loads.get((comp, pin))
 
-    def driver(net):
-        for comp, pin in net_pins.get(net, []):
+def is_flop(master):
+    return master.startswith(("SDFH", "DFF"))
+
+
+class Netlist:
+    def __init__(self, design, masters, repeaters, unknown):
+        self.design = design
+        self.masters = masters
+        self.repeaters = repeaters
+        self.unknown = unknown
+        self.nets = design["nets"]
+        self.net_at = {}
+        for net, pins in self.nets.items():
+            for comp, pin in pins:
+                self.net_at.setdefault((comp, pin), net)
+
+    def master(self, comp):
+        return self.design["components"][comp]["master"]
+
+    def driver(self, net):
+        for comp, pin in self.nets.get(net, []):
             if comp == "PIN":
-                return ("PIN", pin)
-            if pin in ("Y", "QN", "Q", "GCLK"):
+                if self.design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif self.masters.get(self.master(comp), {}).get("directions", {}).get(pin) == "OUTPUT":
                 return (comp, pin)
         return None
 
-    def clock_port(comp):
-        net = net_of(comp, "CLK")
-        for _ in range(64):
-            source = driver(net) if net else None
+    def clock_port(self, comp):
+        net = self.net_at.get((comp, "CLK"))
+        for _ in range(256):
+            source = self.driver(net) if net else None
             if source is None:
                 return None
             if source[0] == "PIN":
                 return source[1]
-            master = design["components"][source[0]]["master"]
-            net = net_of(source[0], "CLK" if master.startswith("ICG") else "A")
+            master = self.master(source[0])
+            if master.startswith("ICG"):
+                net = self.net_at.get((source[0], "CLK"))
+            elif master in self.repeaters:
+                net = self.net_at.get((source[0], self.repeaters[master][0]))
+            else:
+                return None
         return None
 
-    def data_source(comp):
-        net = net_of(comp, "D")
-        for _ in range(64):
-            source = driver(net) if net else None
+    def data_source(self, comp):
+        net = self.net_at.get((comp, "D"))
+        for _ in range(256):
+            source = self.driver(net) if net else None
             if source is None or source[0] == "PIN":
                 return None
-            master = design["components"][source[0]]["master"]
-            if master.startswith(("SDFH", "DFF")):
+            master = self.master(source[0])
+            if is_flop(master):
                 return source[0]
-            if not master.startswith(("BUF", "INV", "HB")):
+            if master not in self.repeaters:
                 return None
-            net = net_of(source[0], "A")
+            net = self.net_at.get((source[0], self.repeaters[master][0]))
         return None
 
-    def next_links(net):
-        found, reached_port, seen, queue = [], False, set(), [net]
+    def scan_loads(self, net):
+        """Scan inputs, scan outputs and unclassed cells that a net reaches through repeaters."""
+        found = []
+        queue = [(net, 0, 0)]
+        seen = set()
         while queue:
-            current = queue.pop()
+            current, inversions, passed = queue.pop()
             if current in seen:
                 continue
             seen.add(current)
-            for comp, pin in net_pins.get(current, []):
+            for comp, pin in self.nets.get(current, []):
                 if comp == "PIN":
-                    reached_port = reached_port or pin.startswith("scan_out[")
+                    if pin.startswith("scan_out["):
+                        found.append(("port", pin, inversions, passed))
                     continue
-                master = design["components"][comp]["master"]
-                if pin == "SI" and master.startswith("SDFH"):
-                    found.append(comp)
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                    out = net_of(comp, "Y")
-                    if out:
-                        queue.append(out)
-        return found, reached_port, seen
+                master = self.master(comp)
+                if pin == "SI" and is_scan_flop(master):
+                    found.append(("flop", comp, inversions, passed))
+                elif master in self.repeaters and pin == self.repeaters[master][0]:
+                    output = self.net_at.get((comp, self.repeaters[master][1]))
+                    if output:
+                        queue.append((output, inversions + self.repeaters[master][2], passed + 1))
+                elif master in self.unknown:
+                    found.append(("unknown", comp, inversions, passed))
+        return found
 
+
+def trace_chains(netlist, count):
     chains = []
     for index in range(count):
-        net = net_of("PIN", f"scan_in[{index}]")
-        flops = []
-        ends_at_port = False
+        chain = {"flops": [], "repeaters": 0, "inversions": 0, "odd_links": 0, "complete": False, "problem": ""}
+        net = netlist.net_at.get(("PIN", f"scan_in[{index}]"))
+        if net is None:
+            chain["problem"] = f"scan_in[{index}] is on no net"
+        on_chain = set()
         while net is not None:
-            found, reached_port, seen = next_links(net)
-            if len(found) != 1:
-                ends_at_port = not found and any(("PIN", f"scan_out[{index}]") in [tuple(p) for p in net_pins.get(n, [])] for n in seen)
+            found = netlist.scan_loads(net)
+            strange = [item for item in found if item[0] == "unknown"]
+            if strange:
+                chain["problem"] = f"net {net} reaches {netlist.master(strange[0][1])}, whose function is not in the Liberty"
                 break
-            if found[0] in flops:
+            if not found:
+                chain["problem"] = f"net {net} reaches no scan input and no scan_out"
                 break
-            flops.append(found[0])
-            net = net_of(found[0], "QN")
-        domains = sorted({clock_port(flop) for flop in flops})
-        last_source = data_source(flops[-1]) if flops else None
-        first_stage = bool(last_source and clock_port(last_source) != clock_port(flops[-1]))
-        chains.append({"flops": flops, "complete": ends_at_port, "domains": domains, "first_stage_end": first_stage})
+            if len(found) > 1:
+                names = ", ".join(item[1] for item in found[:3])
+                chain["problem"] = f"net {net} forks to {len(found)} scan inputs and outputs ({names})"
+                break
+            kind, name, inversions, passed = found[0]
+            chain["repeaters"] += passed
+            chain["inversions"] += inversions
+            chain["odd_links"] += inversions % 2
+            if kind == "port":
+                chain["complete"] = name == f"scan_out[{index}]"
+                if not chain["complete"]:
+                    chain["problem"] = f"ends at {name}"
+                break
+            if name in on_chain:
+                chain["problem"] = f"loops back to {name}"
+                break
+            on_chain.add(name)
+            chain["flops"].append(name)
+            chain["inversions"] += 1
+            net = netlist.net_at.get((name, "QN"))
+            if net is None:
+                chain["problem"] = f"{name}/QN drives nothing"
+        chain["domains"] = sorted({str(netlist.clock_port(flop)) for flop in chain["flops"]})
+        last_source = netlist.data_source(chain["flops"][-1]) if chain["flops"] else None
+        chain["first_stage_end"] = bool(last_source and netlist.clock_port(last_source) != netlist.clock_port(chain["flops"][-1]))
+        chains.append(chain)
     return chains
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--before-scan", action="store_true", help="the DEF predates the scan stitch")
-    args = parser.parse_args()
-
-    settings = load_settings(args.settings)
-    lef_paths = words(settings["cell_lefs"]) + words(settings["macro_lefs"])
-    masters = read_lef_masters(lef_paths)
-    design = read_def(args.def_file)
+def floorplan_checks(report, design, masters, settings, netlist):
     units = design["units"]
-    report = Report()
-
     row_height = round(float(settings["row_height"]) * units)
 
     def um(value):
@@ -365,14 +527,9 @@ def main():
     report.add("macro overlaps", not clashes, f"{len(clashes)} pairs overlap")
 
     # utilization over the free area
-    cell_area = 0.0
-    for comp in design["components"].values():
-        master = masters.get(comp["master"])
-        if master is None or not master["class"].startswith("CORE") or master["class"] in ("CORE WELLTAP", "CORE SPACER"):
-            continue
-        if re.match(r"(TAPCELL|FILLER|DECAP)", comp["master"]):
-            continue
-        cell_area += master["size"][0] * master["size"][1]
+    groups = cell_groups(netlist, words(settings["scan_clock_ports"]), words(settings.get("hold_cells", "")))
+    counted = {group: area for group, (cells, area) in groups.items() if group != "fill and decap"}
+    cell_area = sum(counted.values())
     footprint = sum((masters[c["master"]]["size"][0] + 2 * halo) * (masters[c["master"]]["size"][1] + 2 * halo) for c in macros.values())
     free = die_w * die_h - kw * kh - footprint
     utilization = cell_area / free
@@ -380,6 +537,9 @@ def main():
     low, high = target + UTILIZATION_TOLERANCE[0], target + UTILIZATION_TOLERANCE[1]
     report.add("utilization", low <= utilization <= high,
                f"{100 * utilization:.1f}% of {free:.0f} um2 free ({cell_area:.0f} um2 of cells), target {100 * target:.0f}% within {100 * low:.0f} to {100 * high:.0f}")
+    for group, (cells, area) in groups.items():
+        share = f"{100 * area / free:4.1f}%" if group in counted else "   - "
+        report.note(f"  {group:<24} {cells:>7} cells {area:>9.1f} um2  {share}  {'counted' if group in counted else 'not counted'}")
 
     # pins by side
     sides = {"west": words(settings["west_pins"]), "east": words(settings["east_pins"]), "south": words(settings["south_pins"])}
@@ -411,28 +571,93 @@ def main():
     report.add("M8 and M9 power only", not other_supply, "other nets: " + " ".join(other_supply) if other_supply else "VDD and VSS alone")
     report.add("M8 and M9 straps", {layer for _, layer, *_ in design["special"]} >= POWER_LAYERS, "supply straps present on both")
 
-    # scan chains
+
+
+def scan_checks(report, netlist, settings):
+    design = netlist.design
     chain_count = int(settings["scan_chains"])
     fabric = int(settings["scan_fabric_chains"])
     ports = words(settings["scan_clock_ports"])
-    if args.before_scan:
-        report.add("scan chains", True, "skipped: the DEF predates the stitch (--before-scan)")
-    else:
-        chains = trace_chains(design, masters, chain_count)
-        for index, chain in enumerate(chains):
-            domain = ports[1] if index >= chain_count - fabric else ports[0]
-            ok = chain["complete"] and chain["flops"] and chain["domains"] == [domain] and not chain["first_stage_end"]
-            report.add(f"scan chain {index}", bool(ok),
-                       f"{len(chain['flops'])} flops on {' '.join(str(d) for d in chain['domains']) or 'nothing'}, wants {domain}"
-                       + ("" if chain["complete"] else ", does not reach its scan_out")
-                       + (", ends on a synchronizer's first stage" if chain["first_stage_end"] else ""))
-        plain = [n for n, c in design["components"].items() if c["master"].startswith("DFF")]
-        report.add("unscanned flops", len(plain) == 2 * len(words(settings["reset_ports"])),
-                   f"{len(plain)} plain flops, wants the {2 * len(words(settings['reset_ports']))} of the reset synchronizers")
+    chains = trace_chains(netlist, chain_count)
+    lengths = {}
+    for index, chain in enumerate(chains):
+        domain = ports[1] if index >= chain_count - fabric else ports[0]
+        lengths.setdefault(domain, []).append(len(chain["flops"]))
+        # The stitch wires each QN straight to the next SI, and repair must keep
+        # the polarity of every load, so a link may only hold inverter pairs.
+        ok = (chain["complete"] and chain["flops"] and chain["domains"] == [domain]
+              and not chain["first_stage_end"] and not chain["odd_links"])
+        detail = (f"{len(chain['flops'])} flops on {' '.join(chain['domains']) or 'nothing'}, wants {domain}, "
+                  f"{chain['repeaters']} repeaters, {'inverting' if chain['inversions'] % 2 else 'not inverting'}")
+        if chain["problem"]:
+            detail += f"; {chain['problem']}"
+        elif not chain["complete"]:
+            detail += f"; does not reach scan_out[{index}]"
+        if chain["odd_links"]:
+            detail += f"; an odd number of inverters on {chain['odd_links']} of its links"
+        if chain["first_stage_end"]:
+            detail += "; ends on a synchronizer's first stage"
+        report.add(f"scan chain {index}", bool(ok), detail)
+
+    # The stitch splits each domain's flops evenly over its chains.
+    for domain, counts in lengths.items():
+        spread = f"{min(counts)}" if min(counts) == max(counts) else f"{min(counts)} to {max(counts)}"
+        report.add(f"scan chain lengths {domain}", max(counts) - min(counts) <= 1 and min(counts) > 0,
+                   f"{len(counts)} chain{'s' if len(counts) > 1 else ''} of {spread} flops")
+
+    scan_flops = {name for name, comp in design["components"].items() if is_scan_flop(comp["master"])}
+    placements = {}
+    for index, chain in enumerate(chains):
+        for flop in chain["flops"]:
+            placements.setdefault(flop, []).append(index)
+    twice = sorted(flop for flop, indices in placements.items() if len(indices) > 1)
+    missing = sorted(scan_flops - set(placements))
+    report.add("scan flops on one chain each", not twice and not missing,
+               f"{len(set(placements) & scan_flops)} of {len(scan_flops)} on a chain"
+               + (f"; {len(missing)} on none, such as {missing[0]}" if missing else "")
+               + (f"; {len(twice)} on two chains, such as {twice[0]}" if twice else ""))
+
+    plain = [n for n, c in design["components"].items() if c["master"].startswith("DFF")]
+    wanted = 2 * len(words(settings["reset_ports"]))
+    report.add("unscanned flops", len(plain) == wanted, f"{len(plain)} plain flops, wants the {wanted} of the reset synchronizers")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--only", choices=("floorplan", "scan"), help="run one group of checks")
+    parser.add_argument("--before-scan", action="store_true", help="the DEF predates the scan stitch")
+    args = parser.parse_args()
+
+    settings = load_settings(args.settings)
+    lef_paths = words(settings["cell_lefs"]) + words(settings["macro_lefs"])
+    masters = read_lef_masters(lef_paths)
+    design = read_def(args.def_file)
+    used = {comp["master"] for comp in design["components"].values()}
+    missing = sorted(used - set(masters))
+    if missing:
+        print(f"FAIL  masters  {len(missing)} masters of the DEF are in no LEF, such as {missing[0]}")
+        return 2
+    repeaters, unknown = repeater_table(masters, used, settings)
+    netlist = Netlist(design, masters, repeaters, unknown)
+    report = Report()
+    print(f"{args.def_file}: {len(design['components'])} components, {len(design['nets'])} nets, "
+          f"{len(repeaters)} repeater masters ({sum(1 for r in repeaters.values() if r[2])} inverting)"
+          + (f", {len(unknown)} single-input masters without a function" if unknown else ""))
+
+    if args.only in (None, "floorplan"):
+        floorplan_checks(report, design, masters, settings, netlist)
+    if args.only in (None, "scan"):
+        if args.before_scan:
+            report.add("scan chains", None, "not run: the DEF predates the stitch (--before-scan)")
+        else:
+            scan_checks(report, netlist, settings)
 
     report.show()
-    failed = report.failed()
-    print(f"{len(report.rows) - len(failed)} passed, {len(failed)} failed")
+    failed, skipped = report.failed(), report.skipped()
+    print(f"{len(report.checks()) - len(failed) - len(skipped)} passed, {len(failed)} failed"
+          + (f", {len(skipped)} not run" if skipped else ""))
     return 1 if failed else 0
 
 
