@@ -214,3 +214,23 @@ signoff-steps:
 	test $$failed -eq 0
 .PHONY: signoff-steps
 .PHONY: signoff ci ci-signoff-function ci-signoff-early
+
+# Stall path of the sequencer on the final layout at the slow corner, and the
+# exceptions of both modes, none of which may reach it. STALL_SDC names the
+# functional constraints, so a test case can put an exception in.
+STALL_LAYOUT ?= $(PNR_DIR)/8_finish.odb
+STALL_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+STALL_SDC ?= constraints/$(TOP)_func.sdc
+STALL_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+STALL_REPORT ?= $(PNR_DIR)/stall_report.txt
+stall-report:
+	@mkdir -p $(dir $(STALL_REPORT))
+	@rm -f $(STALL_REPORT)
+	@FLOW_BUILD=$(dir $(STALL_REPORT)) STALL_LAYOUT=$(STALL_LAYOUT) STALL_SPEF=$(STALL_SPEF) STALL_SDC=$(STALL_SDC) \
+	  STALL_SHIFT_SDC=$(STALL_SHIFT_SDC) STALL_REPORT=$(STALL_REPORT) \
+	  $(PNR) scripts/stall_report.tcl > $(STALL_REPORT:.txt=.log) 2>&1; status=$$?; \
+	  test -f $(STALL_REPORT) && sed '/^Worst setup paths into/,$$d' $(STALL_REPORT); \
+	  if test $$status -ne 0 && ! grep -q FAIL $(STALL_REPORT) 2>/dev/null; then \
+	    tail -20 $(STALL_REPORT:.txt=.log); echo "stall_q report: exit $$status, see $(STALL_REPORT:.txt=.log): FAIL"; fi; \
+	  test $$status -eq 0 && grep -q ': PASS$$' $(STALL_REPORT)
+.PHONY: stall-report
