@@ -24,7 +24,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_BUILD := $(PNR_DIR)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan power scan place cts groute route finish gds views pictures ci-flow check-floorplan own-checks power-sources ir-drop clean FORCE
+.PHONY: all synth floorplan power scan place cts groute route eco finish gds views pictures ci-flow check-floorplan own-checks power-sources ir-drop clean FORCE
 .SECONDARY:
 
 all: gds views
@@ -49,7 +49,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_STAGES=$(SYNTH_DIR)/stages $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
-STAGES := 1_floorplan 2_power 3_scan_swap 4_place 5_cts 6_global_route 7_detailed_route 8_finish
+STAGES := 1_floorplan 2_power 3_scan_swap 4_place 5_cts 6_global_route 7_detailed_route 7_eco 8_finish
 previous = $(if $(filter 1_floorplan,$(1)),$(NETLIST),$(PNR_DIR)/$(word $(shell expr $(words $(shell echo $(STAGES) | sed 's/ $(1).*//')) + 0),$(STAGES)).odb)
 
 define stage
@@ -72,6 +72,7 @@ place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 groute: $(PNR_DIR)/6_global_route.odb
 route: $(PNR_DIR)/7_detailed_route.odb
+eco: $(PNR_DIR)/7_eco.odb
 finish: $(PNR_DIR)/8_finish.odb
 
 # GDS

@@ -150,3 +150,80 @@ Second round
        loading data. Rates are held after a fabric reset and zero after a
        core reset.
      - bench runs ``fab_reset`` and ``reset_sweep``
+
+Implementation
+--------------
+
+These cases came from a review of the first signed-off layouts (runs 4 and 5)
+and of the scripts that judge them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - ``make signoff`` ran the command with a leading ``-``, so a sign-off
+       run that ended FAIL still let the target pass.
+     - high
+     - Every step runs, each one's status is kept, and the target fails
+       unless the command gives PASS and every own check passes. OPEN fails
+       it too.
+     - the summary logic was run with a stand-in command that fails, that
+       prints FAIL and that prints OPEN; each failed the target
+   * - I2
+     - Utilization was measured only on the placed layout in CI. The final
+       layout of run 5 stood at 59.4% of the free area (taps, tree, hold and
+       repair cells counted), outside the 51 to 57% band.
+     - medium
+     - ``make signoff`` measures the final layout too. The hold cells that
+       had filled the gap were cut at their cause (I3).
+     - run 8 record
+   * - I3
+     - Hold repair could stack only plain buffers, since the ``*xp*`` pattern
+       of the cell bar also bars the kit's delay cells, and it aimed 10 ps
+       above the 8 ps uncertainty with no derivation. Run 5 carried 9,545 hold
+       cells, 7,529 of them on functional paths.
+     - medium
+     - The delay cells are freed for hold repair alone, the margin is
+       removed (the post-route stage times extracted wires), and the
+       padding of ends that meet narrowly, which allows for crosstalk that
+       sign-off does not time, is turned off.
+     - run 8 record, hold cells by class
+   * - I4
+     - Detailed routing was started with 2,415 tracks of global-route
+       overflow, most of it in the 12 um channel north of the keep-out, where
+       global placement had put logic and the top of the clock tree.
+     - medium
+     - Soft placement blockages over the three channels round the keep-out
+       and strips in front of the macro pin edges, and the keep-out moved
+       4.32 um north so the middle channel keeps its height under it.
+     - congestion maps of runs 5 and 8 in ``runs/``
+   * - I5
+     - 137 pins missed the 0.32 ns slew limit after routing, all on long nets
+       of repair buffers that run round the keep-out. The flow had no repair
+       after routing.
+     - medium
+     - A post-route stage repairs slew, capacitance and fanout, then setup
+       and hold, on extracted parasitics, and routes its changes.
+     - run 8 record
+   * - I6
+     - The chain tracer of the floorplan check followed only buffers and
+       inverters by name, and reported two chains of run 5 broken at
+       ``CKINVDCx16`` cells that repair had put on them.
+     - low
+     - A repeater is any one-input cell, its inversion read from the
+       library. The tracer was seen to fail on a cut, a swapped and an
+       inverted link.
+     - ``tests/cases/broken_chain``
+   * - I7
+     - The README showed the routed layout, wires over everything, and named
+       the SLVT figure a share of cells in a confusing way.
+     - low
+     - The README shows the placed layout (macros, keep-out, cell density and
+       pin sides) at a small size, and the routed view stays in ``runs/``.
+     - README

@@ -370,6 +370,16 @@ hold is met at FF. The SRAM clock pins hang on the register tree with a
 planned early arrival of about 40 ps against the flops that feed them, within
 the 80 ps skew limit, to cut hold buffers on the 2,148 macro inputs.
 
+Hold is repaired to the 8 ps hold uncertainty alone, with no margin on top.
+The repairs before routing mend only the ends that miss, and pad none that
+meet narrowly, because the padding allows for crosstalk, which sign-off does
+not time. They use the kit's delay cells (HB1xp67 to HB4xp67), which are barred
+from every other repair. The last stage of the layout repairs slew,
+capacitance, setup and hold on parasitics extracted from the routed wires with
+the kit's rules, and routes its changes incrementally, so no estimate is left
+for a margin to cover. A margin would be derived from the gap between that
+stage's slack and sign-off's, should one appear.
+
 The stall is the one signal that reaches nearly every register. It is computed
 from registers, registered once, and drives the enables of about a hundred
 clock gates rather than thousands of flops, so it meets setup with no
@@ -398,9 +408,9 @@ is (21,467 + 26,961) / 0.88 = 55,033 um2, which on the row grid gives
      - Place (um, lower left to upper right)
      - Orientation and pins
    * - TSV keep-out
-     - (101.52, 101.52) to (187.06, 179.28), 85.5 x 77.8, 12.0% of the outline
-     - placement and routing blockage on M1 to M9; 13 um channel to the north
-       edge
+     - (101.52, 105.84) to (187.06, 183.60), 85.5 x 77.8, 12.0% of the outline
+     - placement and routing blockage on M1 to M9; its south edge in line with
+       the north macros', 8.6 um channel to the north edge
    * - ``u_ring_mem[0]``, ``u_ring_mem[1]`` (even rows)
      - north-west corner, facing each other across a 16 um pin channel
      - MY (pins east), R0 (pins west)
@@ -425,6 +435,17 @@ between them fill the 192 um height. Feature pins are on the west edge, flow
 and status on the east edge, and gyro, clocks, resets and scan on the south
 edge. Signals route on M2 to M7 (M1 holds the cell pins), and cross the macros
 on M5 to M7, since the macros block M1 to M4. M8 and M9 carry power only.
+
+The keep-out leaves three narrow channels: one to the north edge and two
+between its south corners and the ring macros below them. Global placement
+filled these with logic in the first layouts, and global routing then
+overflowed there by up to 1,700 tracks, since every net between the north
+macro pairs and the core has to pass one of them. Soft placement blockages now
+keep cells out of all three, and out of a 3 um strip in front of each macro's
+pin edge, while repair may still place buffers there. The keep-out's south
+edge is in line with the south edge of the north macros, so the channel
+between the two macro rows keeps its full height of 19.7 um (15.7 um between
+halos) under the keep-out too.
 
 Power grid
 ~~~~~~~~~~

@@ -115,6 +115,47 @@ if {[dict size $placed] != [dict size $slots]} {
     error "placed [dict size $placed] macros of [dict size $slots]: [dict keys $placed]"
 }
 
+# Channels round the keep-out are left to routing: soft blockages keep global
+# placement out of them, while repair may still put buffers there.
+proc soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+}
+if {$channel_blockages} {
+    soft_blockage $keepout_x $keepout_top $keepout_right $core_top
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] / double($dbu) - $macro_halo}]
+        set right [expr {[$box xMax] / double($dbu) + $macro_halo}]
+        set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
+        if {$right <= $keepout_x || $left >= $keepout_right || $top >= $keepout_y} continue
+        soft_blockage $left $top $right $keepout_y
+        puts "channel blockage under the keep-out above [$inst getName]"
+    }
+
+    # strips in front of the macro pins
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set pins_left [$box xMax]
+        set pins_right [$box xMin]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set pin [$iterm getBBox]
+            set pins_left [expr {min($pins_left, [$pin xMin])}]
+            set pins_right [expr {max($pins_right, [$pin xMax])}]
+        }
+        set macro_left [expr {[$box xMin] / double($dbu)}]
+        set macro_right [expr {[$box xMax] / double($dbu)}]
+        if {$pins_right - [$box xMin] < [$box xMax] - $pins_left} {
+            soft_blockage [expr {$macro_left - $macro_halo - $pin_strip}] [expr {[$box yMin] / double($dbu)}] [expr {$macro_left - $macro_halo}] [expr {[$box yMax] / double($dbu)}]
+        } else {
+            soft_blockage [expr {$macro_right + $macro_halo}] [expr {[$box yMin] / double($dbu)}] [expr {$macro_right + $macro_halo + $pin_strip}] [expr {[$box yMax] / double($dbu)}]
+        }
+    }
+}
+
 # taps and endcaps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

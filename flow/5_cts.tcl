@@ -249,7 +249,7 @@ estimate_parasitics -placement
 read_constraints $sdc_layout
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold 5_cts
 detailed_placement
 check_placement
 global_connect

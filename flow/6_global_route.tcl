@@ -12,7 +12,7 @@ global_route -congestion_report_file $build/6_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold 6_global_route
 detailed_placement
 check_placement
 global_connect

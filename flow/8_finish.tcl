@@ -1,7 +1,7 @@
 # Stage 8: fill, final DEF and netlist
 
 source flow/common.tcl
-load_stage $build/7_detailed_route.odb
+load_stage $build/7_eco.odb
 
 filler_placement $fill_cells
 global_connect

@@ -30,9 +30,18 @@ set scan_growth 1.18
 set aspect 1.5
 set keepout_share 0.12
 set keepout_aspect 1.12
-set keepout_north_gap 12.0
+# The keep-out's south edge lines up with the north macros' south edge, so
+# that the channel between the macro rows keeps its full height under it.
+set keepout_north_gap 8.64
+# The narrow channels round the keep-out (to the north edge, and down to the
+# macros below its corners) and the strips in front of the macro pins get no
+# cells from global placement, so that their tracks carry the nets that pass
+# through and those that reach the pins. Global routing overflowed in each.
+set channel_blockages 1
 set keepout_row_margin 1.08
 set macro_halo 2.0
+# Strip left free of cells in front of each macro's pin edge, beyond the halo
+set pin_strip 3.0
 set ring_channel 16.0
 set macro_orientations {ring,0 MY ring,1 R0 ring,2 MY ring,3 MY ring,4 R0 ring,5 R0 row,0 MY row,1 R0 cost,0 MY cost,1 R0}
 set core_share 0.34
@@ -99,8 +108,14 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer_delay 20
 set sram_clock_trials 5
 set sram_clock_early 40
-set hold_margin 10
+# Hold is repaired to the specification's 8 ps uncertainty alone, with no
+# margin on top: the post-route repair times the extracted wires, which
+# leaves no estimate to allow for (the specification, Timing plan).
+set hold_margin 0
 set setup_margin 0
+# The kit's delay cells, barred by the *xp* pattern above, are freed for hold
+# repair alone: one of them holds a scan input where two or three buffers did.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set signal_layers M2-M7
