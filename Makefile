@@ -85,14 +85,68 @@ $(GDS): $(STAMPS)/gds.sha256 | $(PNR_DIR)/8_finish.odb
 	  -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 gds: $(GDS)
 
-# Views, one corner a session
-VIEW_DIR := $(PNR_DIR)/views
-$(eval $(call hashed,views,flow/9_views.tcl $(FLOW_COMMON) $(SDC_FILES) $(PNR_DIR)/8_finish.odb,$(PNR_DIR)/8_finish.odb))
-$(VIEW_DIR)/$(TOP)_slow.lib: $(STAMPS)/views.sha256 | $(PNR_DIR)/8_finish.odb
-	VIEW_CORNER=slow $(PNR) flow/9_views.tcl > $(PNR_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_slow.log; exit 1; }
-$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_DIR)/$(TOP)_slow.lib
-	VIEW_CORNER=fast $(PNR) flow/9_views.tcl > $(PNR_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_fast.log; exit 1; }
-views: $(VIEW_DIR)/$(TOP)_fast.lib
+# Views for the top level, from the finished layout in VIEW_LAYOUT: one corner
+# and one mode a session, since with several corners loaded the fast model
+# takes the slow clock-to-output. The SPEF comes from OpenROAD's extractor on
+# the DEF, the same as sign-off's.
+VIEW_LAYOUT ?= $(PNR_DIR)
+VIEW_DIR ?= $(VIEW_LAYOUT)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODEL_CORNERS := SS FF
+VIEW_MODES := func shift
+VIEW_EXTRACT := openroad -exit -no_init
+VIEW_ENV = FLOW_BUILD=$(VIEW_LAYOUT) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR)
+VIEW_INPUTS = flow/9_views.tcl $(FLOW_COMMON) $(SDC_FILES) $(VIEW_LAYOUT)/8_finish.odb $(VIEW_LAYOUT)/8_finish.def
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_LIBS := $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/reports/timing_$(mode)_$(corner).rpt))
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) $(VIEW_LIBS) $(VIEW_REPORTS)
+
+# Port arcs that the Liberty check compares with flat timing, as port:clock port,
+# and the output load that the SDC sets
+LIBERTY_ARCS := feat_valid:clk_core feat_data[5]:clk_core flow_ready:clk_core gyro_data[3]:clk_fab \
+  feat_ready:clk_core flow_valid:clk_core flow_data[30]:clk_core status_err[3]:clk_core
+LIBERTY_LOAD := 5
+LIBERTY_CHECKS := $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEW_DIR)/reports/liberty_$(corner).txt)
+
+$(VIEW_DIR)/inputs.sha256: FORCE | $(VIEW_LAYOUT)/8_finish.odb
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@sha256sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEW_SPEFS) &: $(VIEW_DIR)/inputs.sha256
+	VIEW_CORNER=SS VIEW_MODE=extract $(VIEW_ENV) $(VIEW_EXTRACT) flow/9_views.tcl > $(VIEW_DIR)/logs/extract.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/logs/extract.log; exit 1; }
+
+$(VIEW_DIR)/reports/timing_%.rpt: $(VIEW_DIR)/inputs.sha256 $(VIEW_SPEFS)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_ENV) $(PNR) flow/9_views.tcl \
+	  > $(VIEW_DIR)/logs/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256 $(VIEW_DIR)/$(TOP)_%.spef
+	VIEW_MODE=model VIEW_CORNER=$* $(VIEW_ENV) $(PNR) flow/9_views.tcl > $(VIEW_DIR)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/logs/model_$*.log; exit 1; }
+
+# Written by the SS sessions of each mode
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc: $(VIEW_DIR)/reports/timing_func_SS.rpt
+	@test -f $@ || { echo "$@ was not written, see $(VIEW_DIR)/logs/func_SS.log"; exit 1; }
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/reports/timing_shift_SS.rpt
+	@test -f $@ || { echo "$@ was not written, see $(VIEW_DIR)/logs/shift_SS.log"; exit 1; }
+
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_LAYOUT)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty model against flat timing of the same layout and parasitics
+$(VIEW_DIR)/reports/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib scripts/liberty_arcs.tcl scripts/check_liberty.py
+	ARC_CORNER=$* ARC_LAYOUT=$(VIEW_LAYOUT) ARC_SPEF=$(VIEW_DIR)/$(TOP)_$*.spef ARC_SDC=$(VIEW_DIR)/$(TOP)_func_model_$*.sdc \
+	ARC_TABLE=$(VIEW_DIR)/reports/arcs_$*.tsv ARC_PORTS="$(LIBERTY_ARCS)" FLOW_BUILD=$(VIEW_LAYOUT) \
+	  $(PNR) scripts/liberty_arcs.tcl > $(VIEW_DIR)/logs/arcs_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/arcs_$*.log; exit 1; }
+	python3 scripts/check_liberty.py --lib $< --timed $(VIEW_DIR)/reports/arcs_$*.tsv --load $(LIBERTY_LOAD) > $@.new; \
+	  status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+views: $(VIEW_FILES) $(LIBERTY_CHECKS)
+	@ls -l $(VIEW_FILES)
 
 # Pictures of the placed and the finished layout
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl $(FLOW_COMMON)
