@@ -7,6 +7,8 @@ EQCHECK ?= eqcheck
 
 SYNTH = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit
+# Options and commands of the layout tool beyond OpenROAD's, which flow/common.tcl sources
+export FLOW_HOOKS := tools/layout_hooks.tcl
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -gui -exit
 GDS_MERGE = klayout -zz -r flow/merge_gds.py
 SIM = $(POPPY) sim
