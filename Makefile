@@ -5,6 +5,9 @@ include tools/tools.mk
 
 TOP := palmela_ofe
 THREADS ?= 4
+# The layout stages run at one thread count, since their results repeat
+# exactly only at a fixed count.
+LAYOUT_THREADS ?= 12
 SYNTH_EFFORT ?= medium
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
@@ -17,10 +20,10 @@ MACROS := fakeram7_256x256 fakeram_256x128
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_HOOKS)
 
 export PLATFORM_DIR
-export FLOW_THREADS := $(THREADS)
+export FLOW_THREADS := $(LAYOUT_THREADS)
 export FLOW_BUILD := $(PNR_DIR)
 export FLOW_NETLIST := $(NETLIST)
 
@@ -151,7 +154,13 @@ views: $(VIEW_FILES) $(LIBERTY_CHECKS)
 # Pictures of the placed and the finished layout
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl $(FLOW_COMMON)
 	PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$(abspath $@) $(VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/picture_$*.log 2>&1
-pictures: $(PNR_DIR)/4_place.png $(PNR_DIR)/8_finish.png
+# Small picture of the placement (cell density, macros, keep-out, pins) and
+# the map of global-route overflow
+$(PNR_DIR)/placed_small.png: $(PNR_DIR)/4_place.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(PNR_DIR)/4_place.def $@ --lef $(LEFS)
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/6_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(PNR_DIR)/6_congestion.rpt $(PNR_DIR)/5_cts.def $@ --lef $(LEFS)
+pictures: $(PNR_DIR)/4_place.png $(PNR_DIR)/8_finish.png $(PNR_DIR)/placed_small.png $(PNR_DIR)/congestion.png
 
 # Feed points of the bumps for sign-off, and the static drop from them after the tree
 power-sources: $(PNR_DIR)/2_power.odb

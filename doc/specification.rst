@@ -376,9 +376,12 @@ meet narrowly, because the padding allows for crosstalk, which sign-off does
 not time. They use the kit's delay cells (HB1xp67 to HB4xp67), which are barred
 from every other repair. The last stage of the layout repairs slew,
 capacitance, setup and hold on parasitics extracted from the routed wires with
-the kit's rules, and routes its changes incrementally, so no estimate is left
-for a margin to cover. A margin would be derived from the gap between that
-stage's slack and sign-off's, should one appear.
+the kit's rules, and routes its changes incrementally. Its extraction is the
+layout tool's own, which on the run-8 layout read hold at FF 4.1 ps better
+than sign-off's extraction on the same paths (+0.1 ps against -4.0 ps, on
+shift-register paths of the segment register). That stage therefore repairs
+hold to 5 ps above the uncertainty, which covers the measured gap and no
+more.
 
 The stall is the one signal that reaches nearly every register. It is computed
 from registers, registered once, and drives the enables of about a hundred

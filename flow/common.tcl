@@ -9,6 +9,12 @@ foreach name {build netlist threads} {
 file mkdir $build
 set_thread_count $threads
 
+# Options and commands of the layout tool beyond OpenROAD's, if it has any
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+
 proc load_libraries {} {
     global tech_lef cell_lefs macro_lefs corner_names corner_tags lib_groups lib_vts platform macro_masters
     read_lef $tech_lef
@@ -48,7 +54,7 @@ proc read_constraints {sdc} {
 proc repair_hold {tag} {
     report_hold_classes $tag $::hold_margin
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
     set_dont_use $::hold_cells
 }
 

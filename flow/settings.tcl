@@ -112,6 +112,10 @@ set sram_clock_early 40
 # margin on top: the post-route repair times the extracted wires, which
 # leaves no estimate to allow for (the specification, Timing plan).
 set hold_margin 0
+# The post-route repair aims 5 ps above the uncertainty, since its extraction
+# read hold at FF 4.1 ps better than sign-off's on the run-8 layout (+0.1
+# against -4.0 ps on the same shift-register paths of the segment register).
+set eco_hold_margin 5
 set setup_margin 0
 # The kit's delay cells, barred by the *xp* pattern above, are freed for hold
 # repair alone: one of them holds a scan input where two or three buffers did.
