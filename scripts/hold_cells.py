@@ -7,6 +7,7 @@ import sys
 from collections import Counter
 
 REPEATER = re.compile(r"^(BUF|HB|INV)")
+OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK"} | {f"rd_out[{i}]" for i in range(256)}
 
 
 def read_def(path):
@@ -16,12 +17,35 @@ def read_def(path):
     components = dict(re.findall(r"^\s+- (\S+) (\S+)", text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")], re.M))
     nets = text[text.index("\nNETS"):text.index("END NETS")]
     loads = {}
+    inputs = {}
     for body in nets.split(";"):
         pins = re.findall(r"\( (\S+) (\S+) \)", body.split("\n  + ")[0].split(" + ")[0])
         for inst, pin in pins:
             if pin == "Y" and REPEATER.match(components.get(inst, "")):
                 loads[inst] = [(i, p) for i, p in pins if (i, p) != (inst, pin)]
-    return components, loads
+            if pin == "A" and REPEATER.match(components.get(inst, "")):
+                inputs[inst] = pins
+    return components, loads, inputs
+
+
+def start_kind(components, inputs, name):
+    """Where the delayed signal comes from, back through repeaters."""
+    current = name
+    for _ in range(1000):
+        drivers = [(i, p) for i, p in inputs[current] if i == "PIN" or p in OUTPUTS]
+        if not drivers:
+            return "unknown"
+        inst, pin = drivers[0]
+        if inst == "PIN":
+            return "port"
+        master = components.get(inst, "")
+        if master.startswith("fakeram"):
+            return "sram"
+        if REPEATER.match(master) and inst in inputs:
+            current = inst
+            continue
+        return "register or logic"
+    return "unknown"
 
 
 def end_kind(components, inst, pin):
@@ -40,7 +64,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--prefix", default="hold", help="name prefix of the hold cells")
     args = parser.parse_args()
-    components, loads = read_def(args.def_file)
+    components, loads, inputs = read_def(args.def_file)
     holds = [name for name in components if name.startswith(args.prefix)]
     if not holds:
         sys.exit(f"{args.def_file}: no cell named {args.prefix}*")
@@ -64,7 +88,9 @@ def main():
                     queue.append(inst)
                 else:
                     kinds.add(end_kind(components, inst, pin))
-        counts["+".join(sorted(kinds)) or "none"] += 1
+        source = start_kind(components, inputs, name)
+        kind = "+".join(sorted(kinds)) or "none"
+        counts[f"{source} to {kind}"] += 1
 
     print(f"{len(holds)} hold cells")
     for kind, count in counts.most_common():
