@@ -98,5 +98,16 @@ foreach side {max min} {
     with_output_to_variable paths { report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew capacitance} -digits 2 }
     puts $channel $paths
 }
+
+# the ten worst paths between registers, ports aside
+puts $channel "Worst paths between registers\n"
+set worst [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange [lsort -real -index 0 [lmap path $worst { list [get_property $path slack] $path }]] 0 9] {
+    lassign $path slack path
+    puts $channel [format "%-56s %-56s %8.2f" [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $slack]
+}
+puts $channel ""
+with_output_to_variable paths { report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 2 }
+puts $channel $paths
 close $channel
 file rename -force $report.part $report
