@@ -84,3 +84,33 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	@$(GATE_SIM) tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_DIR)/cells.v $(KIT_MODELS) $(SRAM_MODELS) --top xcheck_tb \
 	  > $(XCHECK_DIR)/netlist.log 2>&1; status=$$?; grep -E $(XCHECK_LINES) $(XCHECK_DIR)/netlist.log || tail -20 $(XCHECK_DIR)/netlist.log; \
 	  echo "simulator exit $$status"; test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
+
+# Sustained workload on a layout netlist
+# The run takes the plusargs of the bench's workload entry in design.json and
+# the period of the first clock, as sign-off's bench run does. It runs in the
+# four-state simulator because a Verilator build of the routed netlist with the
+# kit's cell models gave a wrong flow word within 3,500 cycles.
+GATESIM_FINAL_NETLIST ?= $(PNR_DIR)/8_finish.v
+GATESIM_FINAL_DIR ?= $(BUILD)/gatesim_final
+GATESIM_FINAL_TIMEOUT ?= 30m
+GATESIM_FINAL_RUN = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+  runs = [run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()]; \
+  len(runs) == 1 and print(runs[0], "+period_ns=" + str(design["clocks"][0]["period_ns"]))')
+GATESIM_FINAL_LINES := '^(ofe_tb:|FIGURE|BENCH|error:)'
+
+gatesim-final:
+	@test -f $(GATESIM_FINAL_NETLIST) || { echo "no netlist at $(GATESIM_FINAL_NETLIST): FAIL"; exit 1; }
+	@test -n "$(GATESIM_FINAL_RUN)" || { echo "design.json has no single +test=workload run: FAIL"; exit 1; }
+	@mkdir -p $(GATESIM_FINAL_DIR)
+	@rm -f $(GATESIM_FINAL_DIR)/sim.log
+	@sha256sum $(GATESIM_FINAL_NETLIST)
+	python3 scripts/cell_wrappers.py --models $(CELL_MODELS) --out $(GATESIM_FINAL_DIR)/cells.v $(GATESIM_FINAL_NETLIST)
+	@start=$$(date +%s); \
+	  timeout --kill-after=30s $(GATESIM_FINAL_TIMEOUT) $(GATE_SIM) tb/ofe_tb.sv $(GATESIM_FINAL_NETLIST) $(GATESIM_FINAL_DIR)/cells.v \
+	  $(KIT_MODELS) $(SRAM_MODELS) --top ofe_tb $(GATESIM_FINAL_RUN) > $(GATESIM_FINAL_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E $(GATESIM_FINAL_LINES) $(GATESIM_FINAL_DIR)/sim.log || tail -20 $(GATESIM_FINAL_DIR)/sim.log; \
+	  test $$status -eq 124 && echo "simulator stopped after $(GATESIM_FINAL_TIMEOUT)"; \
+	  echo "simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(GATESIM_FINAL_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(GATESIM_FINAL_DIR)/sim.log
+
+.PHONY: gatesim-final
