@@ -11,3 +11,7 @@ check_power_grid -net VSS
 
 write_stage 8_finish 1
 write_verilog $build/8_finish.v
+
+# parasitics of the final wires, for the own checks of skew
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_finish.spef
