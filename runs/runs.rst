@@ -2,8 +2,11 @@ Runs
 ====
 
 Each row is one layout run of the full design at SS. Timing is the flow's own
-estimate unless the stage is sign-off, which extracts parasitics. Records of
-the runs that decided something are beside this file.
+estimate unless the stage is sign-off, which extracts parasitics. Cells and
+utilization count logic, flops, taps, clock tree, hold and repair cells, and
+leave out filler and decap cells. Records of the runs that decided something
+are beside this file. Trials that went only to global routing are in the
+record of run 8.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +19,9 @@ the runs that decided something are beside this file.
      - GR overflow (tracks)
      - router DRC
      - cell area (um2)
+     - cells
+     - hold cells
+     - utilization
      - record
    * - 1
      - synthesis
@@ -25,6 +31,9 @@ the runs that decided something are beside this file.
      -
      -
      - 9,824
+     - 62,302
+     -
+     -
      - r01_first_synthesis.rst
    * - 2
      - placement, no repair
@@ -34,6 +43,9 @@ the runs that decided something are beside this file.
      -
      -
      - 10,137
+     -
+     -
+     -
      - r02_placement.rst
    * - 2b
      - placement, setup repair
@@ -43,6 +55,9 @@ the runs that decided something are beside this file.
      -
      -
      - 10,160
+     -
+     -
+     -
      - r02_placement.rst
    * - 3a
      - global route, first tree
@@ -52,6 +67,9 @@ the runs that decided something are beside this file.
      - 2,581
      -
      - 13,100
+     -
+     -
+     -
      - r03_clock_tree.rst
    * - 3b
      - global route, fixed tree
@@ -61,6 +79,9 @@ the runs that decided something are beside this file.
      - 2,689
      -
      - 12,900
+     -
+     -
+     -
      - r03_clock_tree.rst
    * - 4
      - sign-off (extracted)
@@ -70,6 +91,9 @@ the runs that decided something are beside this file.
      - 2,689
      - 0
      - 12,851
+     -
+     -
+     -
      - r04_first_signoff.rst
    * - 5
      - sign-off (extracted)
@@ -79,4 +103,55 @@ the runs that decided something are beside this file.
      - 2,415
      - 0
      - 12,803
+     - 81,987
+     - 9,545
+     - 59.4%
      - r05_second_signoff.rst
+   * - 6
+     - global route (stopped)
+     - -167
+     - -1,323
+     - +4.3
+     - 2,681
+     -
+     -
+     -
+     - 5,664 so far
+     -
+     - r08_closure.rst
+   * - 7
+     - global route (stopped)
+     - 0.0
+     - 0.0
+     - +3.0
+     - 465
+     -
+     -
+     -
+     - 6,399 so far
+     -
+     - r08_closure.rst
+   * - 8
+     - sign-off (extracted)
+     - +5.6
+     - 0
+     - -4.0 (FF, 68 ends)
+     - 30
+     - 0
+     - 12,276
+     - 79,478
+     - 2,165
+     - 56.1%
+     - r08_closure.rst
+   * - 9
+     - sign-off (extracted), clean checkout
+     - +8.4
+     - 0
+     - +1.4 (FF)
+     - 30
+     - 0
+     - 12,298
+     - 79,850
+     - 2,535
+     - 56.2%
+     - r10_clean_rebuild.rst

@@ -9,67 +9,67 @@ the coarser result below it, and sends one 32-bit flow word a pixel (half-pixel
 x and y, and the peak correlation). It is one flat ASAP7 block, `palmela_ofe`,
 at 1.125 GHz with ten SRAM macros.
 
-![placed layout](runs/layout.png)
+![placed layout: cell density in green, SRAM macros in blue, the TSV keep-out in purple, pins on the west, south and east edges](runs/layout_placed.png)
 
 ## Targets and results
 
-Figures come from the sign-off run recorded in `runs/signoff.csv` (run 5 in
-`runs/runs.rst`), on the layout built from commit 844fc1f (flow) with the constraints of e7a5fed, unless the row names
-another source.
+Figures come from run 9 in `runs/runs.rst`: `make signoff` on a clean
+checkout with an empty build folder, layout from the flow of commit 1b3c9f7,
+sign-off with the configuration of c13bf3d. The routed view is
+`runs/layout_routed.png`.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (run 9) | Source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 0.8889 ns | +23.2 ps setup at SS (+160 TT, +196 FF) | sign-off `slack`, extracted parasitics |
-| hold at FF and SS | 0 | func: +3.3 ps at FF, +19.1 at SS; shift: -44.4 ps, one reset synchronizer input (pending) | sign-off `slack` |
-| static IR drop per rail | 2% | 1.78% (12.5 mV) | sign-off `ir`, bump pads as sources |
-| cycles per pixel per level, unstalled | 8 | 8.000 | bench workload run |
-| synthesized cells (planned placed: about 50,000) | 100,000 | 62,335 | sign-off `size` |
-| placed cells (no fill or taps) | estimate | 81,987 | sign-off `placement` |
-| utilization over free area | 54% | 53.1% placed, 58.6% final (pending) | `scripts/check_floorplan.py` |
-| 9.5% share of cells | at most 28% | 9.5% | `scripts/check_vt_mix.py` |
-| core clock skew (SRAM pins included) | 80 ps | 59.6 ps SS, 36.8 ps FF | `scripts/check_skew.tcl` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.8889 ns | +8.4 ps setup at SS (+142 TT, +215 FF) | sign-off `slack`, extracted parasitics |
+| hold at SS, TT and FF | 0 | +1.4 ps at FF, +8.2 TT, +12.1 SS, both modes | sign-off `slack` |
+| slew, capacitance at SS | 0.32 ns, Liberty | 0 pins over (worst slew 0.316 ns) | sign-off `electrical` |
+| static IR drop per rail | 2% | 1.05% VDD (7.4 mV), 0.79% VSS | sign-off `ir`, bump pads as sources |
+| cycles per pixel, unstalled, each level | 8 | 8.000 at L0, L1 and L2 | bench workload run, 99,722 cycles |
+| outline (frozen at RTL freeze) | 55,470 to 55,480 um2 | 55,476 um2 | sign-off `goals` |
+| synthesized cells (planned placed: about 50,000) | 150,000 | 62,152 | sign-off `size` |
+| utilization over free area | 54% (51 to 57) | 56.2% of 21,863 um2 on the final layout | `scripts/check_floorplan.py` |
+| SLVT share of cells | at most 28% | 8.6% of 73,905 cells | `scripts/check_vt_mix.py` |
+| core clock skew, SRAM pins included | 80 ps | 70.6 ps SS, 48.3 ps FF (placement estimates; 76.6 and 42.3 with the final wires, e29d00f) | `scripts/check_skew.tcl` |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
-| power at the workload | estimate | 109.9 mW (macros 58.0) | sign-off `power` (typical SRAM view) |
-
+| scan: 16 chains, shift on the final netlist | pass | 16 chains traced and shifted | `scripts/check_floorplan.py`, `make scan-sim` |
+| power at the workload | estimate | 100.2 mW at TT | sign-off `power` (typical SRAM view) |
+| stall path (Result 1) | no exception, setup met | +322 ps in, +104 ps out, no exception reaches it (run 5) | `make stall-report` |
+| workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level | `make gatesim-final` |
 
 ## Status
 
-The design is **not signed off**. The whole RTL is in at full size, the RTL is
-frozen (see the specification, section RTL freeze), and the layout is routed
-to GDS with no router violation. Its last whole sign-off run (run 5) passed
-24 checks. Of the four that failed, `crossings` and `exceptions` failed on the
-configuration, which was mended and checked again on the same layout
-(`crossings` with `--only`, `exceptions` in the early run); the other two
-stand in `signoff/pending`, which gives each miss with its figure and cause:
+The design is **not signed off**: run 9 passed 28 of sign-off's checks and
+every own check, and failed `record` alone, because `runs/signoff.csv` still
+held run 5's figures and none of the three per-level throughput figures. The
+figures are recorded from run 9 with `--record` and a second clean rebuild
+with its release run follows. Nothing stands in `signoff/pending`.
 
-- `electrical`: slew over the limit on 137 pins of long repair-buffer nets at
-  SS; the flow has no post-route repair or ECO stage yet.
-- `slack`: one hold check in shift mode, from `rst_core_n` into its
-  synchronizer (-44 ps). The shift constraints now drop it, as they do for the
-  other synchronizer inputs, but no layout has been rebuilt and signed off
-  since.
-- Own checks: utilization on the final layout is 58.6% against 54% (51 to 57),
-  since hold buffers and the clock tree came after the outline was set, and
-  the floorplan check's chain tracer misreads two chains after the clock tree
-  (the shift simulation passes all 16 there).
+Closed since run 5: slew (a post-route repair stage on extracted parasitics),
+hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
+utilization (56.2% against 59.4%), global-route overflow (30 tracks against
+2,415, see below), the shift-mode hold at the reset synchronizer, and the chain
+tracer of the floorplan check. `make signoff` fails on any sign-off verdict
+but PASS and on any own check that fails.
 
-Closed: function (bench, coverage, mutants, gate simulation, RTL and netlist
-equivalence), setup and hold in functional mode at SS, TT and FF with
-extracted parasitics, clocks, crossings as listed, DRC, LVS, routing, grid,
-static IR drop from the bump pads, core clock skew and the 9.5% share. The
-macros' timing is typical only, so every figure on an SRAM path is an
-estimate, as is power.
+Open:
 
-Not done: a post-route ECO stage, the hand-off views (`make views` writes LEF,
-Liberty at SS and FF, netlist and SDC, but they were not rebuilt on the final
-layout), and a release run.
-
+- Global routing ends with 30 tracks of overflow, one track at each of 30
+  gcell edges on the pin columns of three ring macros and at the keep-out's
+  south corners. Three attempts (channel blockages, the keep-out moved north,
+  strips in front of the macro pins) took it from 2,415 to 30, and a fourth
+  (blockages in the keep-out's side channels) made it worse (190). Detailed
+  routing ends clean. See `runs/r08_closure.rst`.
+- Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps with the final
+  wires. The layout tool's extraction reads hold 4.1 ps better than
+  sign-off's, which the post-route hold margin of 5 ps covers.
+- The macros' timing is typical only, so every figure on an SRAM path is an
+  estimate, as is power.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, plan review (reStructuredText) |
+| `doc/` | specification, interface, integration notes, plan review (reStructuredText) |
 | `rtl/` | Verilog, one module per file; `rtl/models/` our SRAM simulation models |
 | `model/` | bit-exact reference model and the generator of the bench vectors |
 | `tb/`, `tests/` | top-level bench, generated vectors (`tests/cases/`), unit benches |
@@ -92,4 +92,8 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants),
 the flow from RTL through placement with its own checks of constraints,
 macros, supplies and floorplan, the equivalence of the placed netlist with
 the RTL, and sign-off's early check on the placed layout. `make signoff`
-rebuilds every stage from a clean checkout to GDS and runs the whole sign-off.
+rebuilds every stage from a clean checkout to GDS, runs the whole sign-off and
+the own checks, and prints a summary. `make views` writes the hand-off views
+(GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and FF, timing reports),
+`make stall-report` and `make gatesim-final` give the two results. How each
+tool is called is in `tools/README.rst`.
