@@ -151,3 +151,40 @@ A missing layout, SPEF or constraints file stops the check with a FAIL line
 exercised on a bad input. The check does not fail on negative slack, because
 the sign-off's slack check judges setup. It times the slow corner only, and
 it does not judge whether a reset exception is itself true.
+
+Final layout (run 9)
+--------------------
+
+The report was run again on run 9's layout, with the SS parasitics of run 9's
+sign-off (``make stall-report THREADS=3 STALL_REPORT=build/stall/stall_report.txt``
+in the clean checkout).
+
+.. code-block:: text
+
+    register    u_sequencer.stall_q_r$_DFF_P_ (SDFHx1_ASAP7_75t_L)
+    clock       core_clk, period 888.9 ps, setup uncertainty 27.0 ps, late derate 1.050
+
+    Into stall_q/D, worst setup path from each start
+       slack ps  unit           start
+          368.9  u_packer       u_packer.count_q[3]$_DFF_P_
+          535.8  u_sequencer    u_sequencer.p0_valid_q$_DFFE_PP_
+          542.6  u_core_reset   u_core_reset.logic_q$_DFF_P_
+          616.2  (ports)        rst_core_n (path delay)
+
+    Out of stall_q
+      tree        176 buffers and inverters in 10 levels, 1 load on the register's own net
+      fanout      2308 cell inputs off the tree, 3377 timed endpoints (3285 D, 81 ENA, 10 ce_in, 1 SI)
+      slowest load by unit
+       slack ps  unit            loads  endpoint
+          176.6  u_segment         157  u_segment.u_gate_before.u_icg/ENA
+          186.5  u_ring_mem[4]       1  u_ring_mem[4].u_macro/ce_in
+          206.9  u_tracker         444  u_tracker.u_state_capture.u_gate_skid.u_icg/ENA
+          210.6  u_flow_buffer    2054  u_flow_buffer.level1_q[14][9]$_DFFE_PP_/D
+
+      func: 10 exceptions, 6776 stall paths timed, 2 moved by the exceptions
+      shift: 8 exceptions, 6776 stall paths timed, 0 moved by the exceptions
+    stall_q report: 18 exceptions, 0 on the stall path, 2 on the asynchronous reset alone: PASS
+
+The stall path meets setup at SS with +368.9 ps into ``stall_q`` and +176.6 ps
+out of it, with no exception on it. The two reset exceptions reach only the
+path from the asynchronous pin ``rst_core_n``, as on run 5.

@@ -33,7 +33,7 @@ sign-off with the configuration of c13bf3d. The routed view is
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
 | scan: 16 chains, shift on the final netlist | pass | 16 chains traced and shifted | `scripts/check_floorplan.py`, `make scan-sim` |
 | power at the workload | estimate | 100.2 mW at TT | sign-off `power` (typical SRAM view) |
-| stall path (Result 1) | no exception, setup met | +322 ps in, +104 ps out, no exception reaches it (run 5) | `make stall-report` |
+| stall path (Result 1) | no exception, setup met | +369 ps in, +177 ps out at SS, no exception reaches it | `make stall-report` |
 | workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level | `make gatesim-final` |
 
 ## Status
