@@ -1,5 +1,5 @@
-Stall path on the run-5 layout
-==============================
+Stall path (Result 1)
+=====================
 
 The sequencer registers ``stall_next`` once, in ``u_sequencer.stall_q_r``, and
 ``stall_q`` holds every pipeline register, clock-gate enable and SRAM enable in
@@ -13,7 +13,7 @@ searching for stall paths that fit the exception's from, through and to lists
 with no exception in force. The same paths are then timed with and without
 the exceptions.
 
-These figures are from the run-5 layout and will be repeated on the final one.
+The first figures below are from the run-5 layout; the last section repeats them on the final one.
 The layout is ``build/pnr_r05/8_finish.odb``, the same layout as the sign-off's
 ``final.def``. The parasitics are a copy of that sign-off's ``SS.spef``, so a
 later sign-off run cannot swap them mid-check.
