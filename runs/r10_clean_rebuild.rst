@@ -33,7 +33,10 @@ setup and +5.1 ps hold in its own extraction.
     scan-sim      PASS  exit 0
     xcheck        PASS  exit 0
 
-Every check of the design passed. ``record`` compares the run's figures with
+Every check of the design passed. ``electrical`` found no pin over a limit in
+either mode at any corner: the worst slew at SS was 0.316 ns on
+``_103563_/C1`` against 0.32, the worst load 12.3 fF on ``load_slew17304/Y``
+against 23.0, and neither the Liberty nor the SDC sets a fanout limit. ``record`` compares the run's figures with
 ``runs/signoff.csv``, which still held run 5's and lacked the three per-level
 throughput figures, so it failed as it should. The figures were then recorded
 from this layout with ``signoff run --record``.
