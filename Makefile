@@ -9,6 +9,8 @@ THREADS ?= 4
 # exactly only at a fixed count.
 LAYOUT_THREADS ?= 12
 SYNTH_EFFORT ?= medium
+# The flow scripts of the installation hold the kit's platform files.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
