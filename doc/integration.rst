@@ -2,16 +2,20 @@ Palmela-OFE integration notes
 =============================
 
 ``palmela_ofe`` is delivered to the die's top level as one hard block, a flat
-ASAP7 layout of about 82,000 placed cells and ten SRAM macros, timed at
-1.125 GHz on ``core_clk`` and 200 MHz on ``fab_clk`` at SS 0.63 V 100 C. This
-document gives what the top needs to place, power, clock, reset, time and test
-the block. What the ports do is in the interface document (Palmela-OFE
-interface), and the design itself in the specification (Palmela-OFE
-specification).
+ASAP7 layout of 79,850 placed cells (run 9, tap cells counted, filler and
+decap cells left out) and ten SRAM macros, timed at 1.125 GHz on ``core_clk``
+and 200 MHz on ``fab_clk`` at SS 0.63 V 100 C. This document gives what the
+top needs to place, power, clock, reset, time and test the block. What the
+ports do is in the interface document (Palmela-OFE interface), and the design
+itself in the specification (Palmela-OFE specification).
 
-Figures are marked with the run they come from. Run 5 is the last layout that
-went through the whole sign-off. The views of the section "Timing views" were
-built on that layout and will be built again on the final one.
+Figures are marked with the run they come from. Run 9 is the final layout,
+built from a clean checkout of the repository with the flow that repairs hold
+with the kit's delay cells and repairs once more after routing. It went
+through the whole sign-off, which passed every check but the record of
+figures. That record still held run 5's figures when it ran, and cell area,
+power, wire length, hold slack and the exception count have changed since. The
+views of the section "Timing views" were built on run 9 as well.
 
 Outline and keep-out
 --------------------
@@ -19,16 +23,18 @@ Outline and keep-out
 The block is a rectangle of 288.576 x 192.240 um (55,476 um2) with its origin at
 the lower-left corner. Its abstract (``palmela_ofe.lef``) is a LEF macro of
 class BLOCK with signal pins at the edges, supply pins on M9 and obstructions
-on M1 to M9. The obstructions cover about 85 to 97% of M1 to M6, 70% of M7 and
-the supply straps on M8 and M9 (run 5). The gaps between them lie between the
-block's own wires and are no routing channels, so the top routes no signal
-across the block.
+on M1 to M9. It also has obstructions on the threshold-voltage implant layers,
+which routing ignores. On run 9 the obstructions cover 86 to 97% of M1 to M6,
+65% of M7 and the supply straps on M8 and M9 (38 and 40%). The gaps between
+them lie between the block's own wires and are no routing channels, so the
+top routes no signal across the block.
 
-The block keeps a rectangle from (101.520, 101.520) to (187.056, 179.280), 85.5
+The block keeps a rectangle from (101.520, 105.840) to (187.056, 183.600), 85.5
 x 77.8 um, free of cells and of metal on every layer, for through-silicon vias
 (Palmela-OFE specification, Floorplan). It is a placement blockage and a routing
-blockage on M1 to M9 in the layout. A ring of M8 and M9 supply straps runs
-around it just outside, and a 13 um channel separates it from the north edge.
+blockage on M1 to M9 in the layout (run 9). Its south edge is in line with the
+south edge of the north macros, and an 8.6 um channel separates it from the
+north edge. A ring of M8 and M9 supply straps runs around it just outside.
 The top must keep its own cells, wires and bumps out of this rectangle.
 
 Pins
@@ -39,7 +45,8 @@ flow stream and status on the east edge, and clocks, resets, gyro and scan on
 the south edge. East and west pins are M6 rectangles of 0.069 x 0.032 um, and
 south pins are M5 rectangles of 0.024 x 0.084 um, each touching the die edge.
 No pin lies on the north edge. Positions are the pin centres in the DEF of
-run 5, along the edge (y for east and west, x for south).
+run 9, along the edge (y for east and west, x for south). The pins are placed
+anew in every layout, and every pin has moved since run 5.
 
 .. list-table::
    :header-rows: 1
@@ -55,128 +62,128 @@ run 5, along the edge (y for east and west, x for south).
      - 1
      - south
      - M5
-     - 168.924
+     - 192.924
    * - ``clk_fab``
      - in
      - 1
      - south
      - M5
-     - 30.108
+     - 33.660
    * - ``rst_core_n``
      - in
      - 1
      - south
      - M5
-     - 39.900
+     - 44.892
    * - ``rst_fab_n``
      - in
      - 1
      - south
      - M5
-     - 38.652
+     - 43.740
    * - ``feat_valid``
      - in
      - 1
      - west
      - M6
-     - 102.608
+     - 93.392
    * - ``feat_ready``
      - out
      - 1
      - west
      - M6
-     - 102.352
+     - 91.856
    * - ``feat_data``
      - in
      - 128
      - west
      - M6
-     - 42.448 to 143.440
+     - 38.608 to 96.848
    * - ``feat_hdr``
      - in
      - 16
      - west
      - M6
-     - 141.008 to 147.792
+     - 90.960 to 95.824
    * - ``flow_valid``
      - out
      - 1
      - east
      - M6
-     - 52.560
+     - 21.584
    * - ``flow_ready``
      - in
      - 1
      - east
      - M6
-     - 52.432
+     - 21.200
    * - ``flow_data``
      - out
      - 32
      - east
      - M6
-     - 40.912 to 53.072
+     - 5.840 to 21.456
    * - ``flow_level``
      - out
      - 2
      - east
      - M6
-     - 50.896 to 51.536
+     - 19.664 to 20.304
    * - ``flow_sof``
      - out
      - 1
      - east
      - M6
-     - 50.640
+     - 19.536
    * - ``flow_eol``
      - out
      - 1
      - east
      - M6
-     - 49.104
+     - 20.176
    * - ``status_err``
      - out
      - 4
      - east
      - M6
-     - 144.208 to 145.104
+     - 91.472 to 92.624
    * - ``gyro_valid``
      - in
      - 1
      - south
      - M5
-     - 37.212
+     - 42.492
    * - ``gyro_data``
      - in
      - 48
      - south
      - M5
-     - 23.772 to 36.444
+     - 25.692 to 41.724
    * - ``scan_en``
      - in
      - 1
      - south
      - M5
-     - 5.052
+     - 5.148
    * - ``test_mode``
      - in
      - 1
      - south
      - M5
-     - 179.676
+     - 155.868
    * - ``scan_in``
      - in
      - 16
      - south
      - M5
-     - bits 0 to 3 and 10 to 15 at 5.148 to 6.012, bits 4 to 9 at 282.588 to
+     - bits 0 to 2 and 10 to 15 at 5.244 to 6.012, bits 3 to 9 at 282.588 to
        283.452
    * - ``scan_out``
      - out
      - 16
      - south
      - M5
-     - 239.004 to 241.500
+     - 242.940 to 247.356
    * - ``VDD``, ``VSS``
      - supply
      -
@@ -195,7 +202,7 @@ The ten SRAMs are placed and fixed in two rows of 84 um, against the north and
 south core edges. Each fakeram has all its pins on one vertical edge, so each
 is turned to face the logic that uses it. They block M1 to M4 above them, and
 the block's own signals cross them on M5 to M7. Coordinates are from the DEF
-of run 5.
+of run 9, and are the same as in run 5.
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +264,16 @@ of run 5.
      - R0
 
 The correlation core sits between ``u_ring_mem[2]`` and ``u_ring_mem[5]``,
-under the keep-out, and is the densest part of the block. The largest drop of
-run 5 was found at the clock buffers just north of the keep-out.
+under the keep-out, and is the densest part of the block. The largest supply
+drop of run 9 is at a clock buffer in the channel north of the keep-out (see
+"Power").
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid runs from
-followpin rails on M1 and M2 through straps on M5 to M9, and the SRAMs' M4
-supply pins are tapped by the M5 straps above them.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid (run 9) runs
+from followpin rails on M1 and M2 through straps on M5 to M9, and the SRAMs'
+M4 supply pins are tapped by the M5 straps above them.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +302,10 @@ supply pins are tapped by the M5 straps above them.
 
 The M9 straps are the block's supply pins. They run north to south over the
 whole height, 28 ``VDD`` straps centred at x = 8.08 + 10 k um and 29 ``VSS``
-straps at x = 3.08 + 10 k um. Those that meet the keep-out stop at its ring.
+straps at x = 3.08 + 10 k um. The ten of each net that would meet the
+keep-out's ring (x = 98.08 to 188.08 um for ``VDD``, 103.08 to 193.08 um for
+``VSS``) stop south of the keep-out, at or just below its ring, and none runs
+in the channel north of the keep-out.
 
 The top feeds the block through bump pads placed directly on these straps, and
 there is no supply ring at the block's edge. The pads are 16 um squares on a
@@ -302,30 +313,37 @@ there is no supply ring at the block's edge. The pads are 16 um squares on a
 at (40 + 40 i, 40 + 40 j) um, so that the two rails interleave 20 um apart in
 each direction. Pads that would overlap the keep-out are left out, which gives
 26 ``VDD`` and 24 ``VSS`` pads. A ``VDD`` pad covers one ``VDD`` strap and a
-``VSS`` pad two ``VSS`` straps. The top's bump map must put a pad of the right
-net at each of these places, since the drop below was computed with exactly
-these feed points.
+``VSS`` pad two ``VSS`` straps, except the two ``VSS`` pads at (200, 120) and
+(200, 160) um, east of the keep-out, whose western strap stops at the ring, so
+that each feeds one strap. The top's bump map must put a pad of the right net
+at each of these places, since the drop below was computed with exactly these
+feed points (78 on ``VDD`` and 138 on ``VSS``, three along each strap under a
+pad).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 5 sign-off)
+   * - Figure (run 9 sign-off)
      - VDD
      - VSS
    * - Static drop, % of 0.7 V
-     - 1.78
-     - 1.29
+     - 1.05
+     - 0.79
    * - Static drop, mV
-     - 12.5
-     - 9.0
+     - 7.4
+     - 5.5
+   * - Place of the largest drop (um)
+     - (141.5, 185.0), a clock buffer north of the keep-out
+     - (244.8, 58.9), between the two cost macros
    * - Limit
      - 2%
      - 2%
 
-The drop was computed at the power of the functional workload at TT, 109.9 mW,
-in which each SRAM carries a fixed 3 mW (256x256) or 1.5 mW (256x128) on top of
-its Liberty power. It covers the block's own grid from the pads down. The drop
-in the bumps and the package is the top's, and comes on top of these figures.
+The drop was computed at the power of the functional workload at TT, 100.2 mW
+on run 9, in which each SRAM carries a fixed 3 mW (256x256) or 1.5 mW
+(256x128) on top of its Liberty power. It covers the block's own grid from the
+pads down. The drop in the bumps and the package is the top's, and comes on
+top of these figures.
 
 Clocks and resets
 -----------------
@@ -336,21 +354,21 @@ Clocks and resets
    * - Clock
      - Port
      - Period
-     - Mean arrival at the registers, SS / TT / FF (run 5 sign-off)
+     - Mean arrival at the registers, SS / TT / FF (run 9 sign-off)
    * - ``core_clk``
      - ``clk_core``
      - 0.8889 ns (1.125 GHz)
-     - 365 / 274 / 222 ps
+     - 349 / 265 / 218 ps
    * - ``fab_clk``
      - ``clk_fab``
      - 5.0 ns (200 MHz)
-     - 62 / 45 / 37 ps
+     - 64 / 47 / 38 ps
 
 The two clocks are asynchronous to each other, and the block contains every
 crossing between them. Each clock has its own tree from its port. The Liberty
 models give the spread of the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock pin (on the run 5 layout, 289 to 390 ps
-for ``clk_core`` at SS for a zero slew at the port). The top should balance its
+``max_clock_tree_path`` on each clock pin (on run 9, 269 to 360 ps for
+``clk_core`` at SS for a zero slew at the port). The top should balance its
 own registers that talk to the block to the mean arrival in the table, because
 the port budgets below count from it. In scan shift both clocks run at 100 MHz.
 
@@ -395,11 +413,13 @@ Port budgets
 ------------
 
 The block was closed against the external delays below. Each counts from the
-mean clock arrival at the block's own port registers, not from the clock pin.
-For example, the feature source may use 400 ps of the 888.9 ps period at
-``feat_*``. With the block's registers clocked at 365 ps (SS, run 5), data
-launched by an edge at ``clk_core`` must reach the pins no later than
-365 + 400 = 765 ps after that edge, and no earlier than 365 ps after it. Every
+mean clock arrival at the block's registers, not from the clock pin. The
+constraints take it at a reference register whose arrival, midway between
+early and late, is nearest that mean. For example, the feature source may use
+400 ps of the 888.9 ps period at ``feat_*``. With the block's registers
+clocked at 349 ps on average (SS, run 9), data launched by an edge at
+``clk_core`` must reach the pins no later than 349 + 400 = 749 ps after that
+edge, and no earlier than 349 ps after it. Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF in
 the constraints, so the top should present a driver no weaker and a load no
 heavier.
@@ -463,9 +483,10 @@ check. ``scan_en`` and ``test_mode`` are held at 0 in functional mode and at 1
 in scan shift, and are not timed as data in either mode.
 
 The gyro inputs are captured in the fabric domain, and the block itself carries
-each sample into the core, so the top times them on ``fab_clk`` alone. The clock uncertainty of the
-constraints is 27 ps for setup and 8 ps for hold, on both clocks and in both
-modes, and the derate is 5% early and late (10% on the SRAMs).
+each sample into the core, so the top times them on ``fab_clk`` alone. The
+clock uncertainty of the constraints is 27 ps for setup and 8 ps for hold, on
+both clocks and in both modes, and the derate is 5% early and late (10% on the
+SRAMs).
 
 Scan
 ----
@@ -473,7 +494,7 @@ Scan
 Scan is full. Every flop but the four synchronizer flops of the two reset
 synchronizers is a scan flop, stitched into 16 chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below were traced from the
-netlist of run 5.
+netlist of run 9, and are the same as in run 5.
 
 .. list-table::
    :header-rows: 1
@@ -534,19 +555,22 @@ Timing views
    * - ``palmela_ofe_func.sdc``, ``palmela_ofe_shift.sdc``
      - constraints of each mode as written after the clock tree, with
        propagated clocks and the port budgets' reference pins
+   * - ``palmela_ofe_func_model_SS.sdc``, ``_FF``
+     - the functional constraints from which each model was written
    * - ``palmela_ofe_SS.lib``, ``palmela_ofe_FF.lib``
      - timing models of the functional mode at SS and FF
    * - ``reports/timing_MODE_CORNER.rpt``
-     - setup and hold summaries and the ten worst paths, for func and shift at
-       SS, TT and FF
+     - setup and hold summaries, the ten worst paths and the ten worst paths
+       between registers, for func and shift at SS, TT and FF
    * - ``reports/liberty_SS.txt``, ``liberty_FF.txt``
      - the models' port arcs against flat timing
 
 The parasitics are extracted from the routed DEF with the kit's rules and via
-resistances, by the same extractor as sign-off. The kit has one set of rules,
-so the three SPEF files hold the same values. The corners differ in their
-Liberty libraries (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C), and the
-worst case is SS for setup and FF for hold.
+resistances, by the same extractor as sign-off. On run 9 the SPEF is the same
+as sign-off's apart from its date line (147.1 pF of wire capacitance). The kit
+has one set of rules, so the three SPEF files hold the same values. The
+corners differ in their Liberty libraries (SS 0.63 V 100 C, TT 0.7 V 25 C, FF
+0.77 V 0 C), and the worst case is SS for setup and FF for hold.
 
 The models are written one corner a session, from a copy of the functional
 constraints without ``set_driving_cell``. Otherwise the clock port's driver
@@ -560,8 +584,8 @@ bounds of the reset pins into their synchronizers, so its reset arcs are
 tighter than the block needs. The top should treat the reset pins as
 asynchronous.
 
-On the layout of run 5 the views gave these worst slacks (ps), beside those of
-the run 5 sign-off.
+On run 9 the views gave these worst slacks (ps), beside those of the run 9
+sign-off. No endpoint fails in either.
 
 .. list-table::
    :header-rows: 1
@@ -572,44 +596,47 @@ the run 5 sign-off.
      - Setup, sign-off
      - Hold, sign-off
    * - func SS
-     - +21.1
-     - +19.0
-     - +23.2
-     - +19.1
+     - +2.5
+     - +12.0
+     - +8.4
+     - +12.1
    * - func TT
-     - +137.7
-     - +9.7
-     - +159.8
-     - +9.8
+     - +142.3
+     - +8.1
+     - +142.5
+     - +8.2
    * - func FF
-     - +183.3
-     - +3.2
-     - +196.4
-     - +3.3
+     - +214.6
+     - +1.2
+     - +214.9
+     - +1.4
    * - shift SS
-     - +335.3
-     - +19.0
-     - +335.3
-     - -44.4
+     - +332.4
+     - +12.0
+     - +332.4
+     - +12.1
    * - shift TT
-     - +369.6
-     - +9.7
-     - +369.6
-     - -39.4
+     - +367.8
+     - +8.1
+     - +367.8
+     - +8.2
    * - shift FF
-     - +387.9
-     - +3.2
-     - +387.9
-     - -38.5
+     - +386.5
+     - +1.2
+     - +386.5
+     - +1.4
 
-The shift hold misses of the sign-off are the core reset pin into its own
-synchronizer, which the constraints have excluded from hold since that run.
-At TT and FF the worst setup path is the output ``status_err[3]``, whose slack
-the views put 13 to 22 ps below sign-off's. At SS an OpenROAD session on the
-same parasitics gives the same clock-to-output delay to 0.3 ps, so the gap lies
-on the capture side, which counts from the reference register of the port
-budget. It has not been resolved, and until it is the views' figure is the
-one to budget with.
+The two agree within 0.3 ps everywhere but functional setup at SS. There both
+put the worst path on the input ``feat_valid`` to
+``u_ingest.input_data_q[62]``, and the views give it 5.9 ps less. The gap lies
+in the reference register of the port budgets. At SS the views' session took
+``u_tracker.g_bypass[3].entry_q[40]`` and sign-off took
+``u_tracker.token_line_q[123]``. Both sit within 0.1 ps of the mean, but the
+first has the wider spread between early and late arrival (319.7 to 378.9 ps
+against 325.2 to 373.5 ps, in an OpenROAD session on the same SPEF). The input
+budget therefore starts 5.3 ps later, which accounts for most of the gap.
+Either register is a fair reference for the mean, and the lower figure, the
+views', is the one to budget with.
 
 Estimates that rest on the SRAM view
 ------------------------------------
@@ -629,9 +656,10 @@ corner:
   models,
 - the SRAMs' power, and so the static drop.
 
-No timed path from an input port or to an output port passes through an SRAM
-(checked in functional mode at SS on run 5), so the SRAM view reaches the top
-only through the block's internal timing and its clock latencies.
+No timed path runs from an input port to an SRAM or from an SRAM to an output
+port (checked for setup and hold in functional mode at SS on run 9), so the
+SRAM view reaches the top only through the block's internal timing and its
+clock latencies.
 
 What the top must check
 -----------------------
@@ -640,7 +668,7 @@ The block's sign-off covers the block alone. The top must check:
 
 - that the bump map puts a pad of the right net on every feed point of the
   section "Power", and the drop of the bumps and the package on top of the
-  block's 1.78%,
+  block's 1.05% (run 9),
 - its routing and spacing to the block's edge pins, and that nothing enters
   the keep-out,
 - the clock arrival at ``clk_core`` and ``clk_fab`` against the port budgets,
@@ -648,11 +676,11 @@ The block's sign-off covers the block alone. The top must check:
   with its own drivers and wires,
 - that its own derate is applied to the models' delay arcs, and that its
   drivers and loads stay inside the models' tables (input slews up to about
-  318 ps, output loads up to 92 fF),
+  318 ps, output loads up to 92 fF, in the run 9 models),
 - the reset sequence, with clocks running, and that ``test_mode`` and
   ``scan_en`` are low in functional operation,
 - the scan chains from the tester through the top's scan pins, with the
   inversions above, and capture mode, which the block has not timed,
-- flat timing of the top with the block's netlist and SPEF at every corner,
-  once the final views are out. The models were checked against flat timing
-  only at their own ports.
+- flat timing of the top with the block's netlist and SPEF of run 9 at every
+  corner. The models were checked against flat timing only at eight of their
+  ports.
