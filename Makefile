@@ -193,7 +193,7 @@ check-skew:
 	$(OWN_NEEDS_LAYOUT)
 	@mkdir -p $(OWN_LOGS)
 	@rm -f $(OWN_LOGS)/own_skew.txt
-	@SKEW_LAYOUT=$(OWN_LAYOUT) SKEW_REPORT=$(OWN_LOGS)/own_skew.txt $(PNR) scripts/check_skew.tcl > $(OWN_LOGS)/own_skew.log 2>&1; \
+	@SKEW_LAYOUT=$(OWN_LAYOUT) SKEW_SPEF=$(basename $(OWN_LAYOUT)).spef SKEW_REPORT=$(OWN_LOGS)/own_skew.txt $(PNR) scripts/check_skew.tcl > $(OWN_LOGS)/own_skew.log 2>&1; \
 	  status=$$?; cat $(OWN_LOGS)/own_skew.txt 2>/dev/null || tail -20 $(OWN_LOGS)/own_skew.log; \
 	  test $$status -eq 0 && grep -q '^core clock skew: .*: PASS$$' $(OWN_LOGS)/own_skew.txt \
 	  || { echo "core clock skew: exit $$status, see $(OWN_LOGS)/own_skew.log: FAIL"; exit 1; }
