@@ -155,3 +155,15 @@ record of run 8.
      - 2,535
      - 56.2%
      - r10_clean_rebuild.rst
+   * - 10
+     - sign-off (extracted), clean checkout, SIGNOFF PASS
+     - +8.4
+     - 0
+     - +1.4 (FF)
+     - 30
+     - 0
+     - 12,298
+     - 79,850
+     - 2,535
+     - 56.2%
+     - r11_signed_off.rst

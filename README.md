@@ -13,12 +13,12 @@ at 1.125 GHz with ten SRAM macros.
 
 ## Targets and results
 
-Figures come from run 9 in `runs/runs.rst`: `make signoff` on a clean
-checkout with an empty build folder, layout from the flow of commit 1b3c9f7,
-sign-off with the configuration of c13bf3d. The routed view is
-`runs/layout_routed.png`.
+Figures come from run 10 in `runs/runs.rst`: `make signoff` on a clean
+checkout of commit 878f518 with an empty build folder, which ended in SIGNOFF
+PASS with every own check passing. Its layout is byte for byte that of run 9.
+The routed view is `runs/layout_routed.png`.
 
-| Target | Limit | Measured (run 9) | Source |
+| Target | Limit | Measured (run 10) | Source |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.8889 ns | +8.4 ps setup at SS (+142 TT, +215 FF) | sign-off `slack`, extracted parasitics |
 | hold at SS, TT and FF | 0 | +1.4 ps at FF, +8.2 TT, +12.1 SS, both modes | sign-off `slack` |
@@ -29,7 +29,7 @@ sign-off with the configuration of c13bf3d. The routed view is
 | synthesized cells (planned placed: about 50,000) | 150,000 | 62,152 | sign-off `size` |
 | utilization over free area | 54% (51 to 57) | 56.2% of 21,863 um2 on the final layout | `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 28% | 8.6% of 73,905 cells | `scripts/check_vt_mix.py` |
-| core clock skew, SRAM pins included | 80 ps | 70.6 ps SS, 48.3 ps FF (placement estimates; 76.6 and 42.3 with the final wires, e29d00f) | `scripts/check_skew.tcl` |
+| core clock skew, SRAM pins included | 80 ps | 76.6 ps SS, 42.3 ps FF, final wires | `scripts/check_skew.tcl` |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
 | scan: 16 chains, shift on the final netlist | pass | 16 chains traced and shifted | `scripts/check_floorplan.py`, `make scan-sim` |
 | power at the workload | estimate | 100.2 mW at TT | sign-off `power` (typical SRAM view) |
@@ -38,20 +38,21 @@ sign-off with the configuration of c13bf3d. The routed view is
 
 ## Status
 
-The design is **not signed off**: run 9 passed 28 of sign-off's checks and
-every own check, and failed `record` alone, because `runs/signoff.csv` still
-held run 5's figures and none of the three per-level throughput figures. The
-figures are recorded from run 9 with `--record` and a second clean rebuild
-with its release run follows. Nothing stands in `signoff/pending`.
+The design is **signed off** at its targets: run 10, `make signoff` from a
+clean checkout, gave SIGNOFF PASS (29 checks passed, the rest not applicable)
+and every own check passed (skew, SLVT share, utilization and floorplan on
+the final layout, scan chain trace, scan shift simulation, four-state
+simulation). `signoff/pending` is empty. The release run
+(`signoff run --release`) was started on that checkout and had not finished
+when this was written, so the release is not yet recorded.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
-utilization (56.2% against 59.4%), global-route overflow (30 tracks against
-2,415, see below), the shift-mode hold at the reset synchronizer, and the chain
-tracer of the floorplan check. `make signoff` fails on any sign-off verdict
-but PASS and on any own check that fails.
+utilization (56.2% against 59.4%), the shift-mode hold at the reset
+synchronizer, the chain tracer of the floorplan check, and `make signoff`,
+which now fails on any verdict but PASS and on any own check that fails.
 
-Open:
+Open or thin:
 
 - Global routing ends with 30 tracks of overflow, one track at each of 30
   gcell edges on the pin columns of three ring macros and at the keep-out's
@@ -59,9 +60,9 @@ Open:
   strips in front of the macro pins) took it from 2,415 to 30, and a fourth
   (blockages in the keep-out's side channels) made it worse (190). Detailed
   routing ends clean. See `runs/r08_closure.rst`.
-- Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps with the final
-  wires. The layout tool's extraction reads hold 4.1 ps better than
-  sign-off's, which the post-route hold margin of 5 ps covers.
+- Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps. The layout tool's
+  extraction reads hold 4.1 ps better than sign-off's, which the post-route
+  hold margin of 5 ps covers.
 - The macros' timing is typical only, so every figure on an SRAM path is an
   estimate, as is power.
 
