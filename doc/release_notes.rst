@@ -10,11 +10,12 @@ on ``fab_clk``, with eight correlation lanes, a ninth product unit for the
 vertical step and ten SRAM macros in the 288.576 x 192.240 um outline frozen at
 RTL freeze.
 
-The release candidate is built by ``make signoff`` from a clean checkout, which rebuilds
-synthesis, every layout stage and the GDS, runs the whole sign-off and the
-project's own checks, and then by ``signoff run signoff/palmela_ofe.toml
---release``. The run that made the release, its commit and its figures are in
-``runs/runs.rst`` and the README.
+The release is built by ``make signoff`` from a clean checkout, which
+rebuilds synthesis, every layout stage and the GDS, runs the whole sign-off
+and the project's own checks, and then by ``signoff run
+signoff/palmela_ofe.toml --release``. Run 10 (commit 878f518) gave SIGNOFF
+PASS with every own check passing. Its release run had not finished when these
+notes were written, so release 1.0 is not yet recorded.
 
 Contents
 ~~~~~~~~
