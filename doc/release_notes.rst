@@ -14,8 +14,8 @@ The release is built by ``make signoff`` from a clean checkout, which
 rebuilds synthesis, every layout stage and the GDS, runs the whole sign-off
 and the project's own checks, and then by ``signoff run
 signoff/palmela_ofe.toml --release``. Run 10 (commit 878f518) gave SIGNOFF
-PASS with every own check passing. Its release run had not finished when these
-notes were written, so release 1.0 is not yet recorded.
+PASS with every own check passing. Its release run was stopped unfinished, so
+release 1.0 is not yet recorded.
 
 Contents
 ~~~~~~~~

@@ -26,8 +26,8 @@ sha256), and the recorded figures of run 9 in ``runs/signoff.csv`` were met.
     0 of 7 steps failed
 
 The release run (``signoff run signoff/palmela_ofe.toml --release``) was
-started on the same checkout right after. Its result was not in when this
-record was written, so it is not claimed here.
+started on the same checkout right after and stopped unfinished, so that this
+work could land. No release result is claimed.
 
 Sign-off's DRC ran its deck on a sample of the die's windows (116 of 580 on
 run 9), as the command does outside a release; the routed layout has no
