@@ -43,8 +43,8 @@ clean checkout, gave SIGNOFF PASS (29 checks passed, the rest not applicable)
 and every own check passed (skew, SLVT share, utilization and floorplan on
 the final layout, scan chain trace, scan shift simulation, four-state
 simulation). `signoff/pending` is empty. The release run
-(`signoff run --release`) was started on that checkout and had not finished
-stopped unfinished so that this work could land; release 1.0 is the next step.
+(`signoff run --release`) was started on that checkout and stopped
+unfinished so that this work could land; release 1.0 is the next step.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
