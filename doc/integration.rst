@@ -574,8 +574,12 @@ corners differ in their Liberty libraries (SS 0.63 V 100 C, TT 0.7 V 25 C, FF
 
 The models are written one corner a session, from a copy of the functional
 constraints without ``set_driving_cell``. Otherwise the clock port's driver
-would be counted into every arc. A model therefore expects the top's own
-drivers and loads at its pins. It carries no clock uncertainty. Its setup and
+would be counted into every arc. With one corner loaded, each model holds
+its own corner's delays: on run 9, ``feat_ready``'s rising clock-to-output is
+464.5 ps in the SS model and 286.5 ps in the FF model, and ``flow_valid``'s
+555.5 and 325.9 ps. With both corners in one session the fast model would take
+the slow clock-to-output and hide hold misses at the top. A model therefore
+expects the top's own drivers and loads at its pins. It carries no clock uncertainty. Its setup and
 hold checks at the inputs include the block's 5% derate, because the top
 cannot derate a check. Its clock-to-output arcs carry none, so the top must
 apply its own derate to the model's delay arcs, as it does to any cell. The
