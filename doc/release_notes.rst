@@ -13,9 +13,12 @@ RTL freeze.
 The release is built by ``make signoff`` from a clean checkout, which
 rebuilds synthesis, every layout stage and the GDS, runs the whole sign-off
 and the project's own checks, and then by ``signoff run
-signoff/palmela_ofe.toml --release``. Run 10 (commit 878f518) gave SIGNOFF
-PASS with every own check passing. Its release run was stopped unfinished, so
-release 1.0 is not yet recorded.
+signoff/palmela_ofe.toml --release``. Release 1.0 is run 11, on commit
+cf0f57c: both gave SIGNOFF PASS, every own check passed, and nothing is
+pending. Its layout is byte for byte that of runs 9 and 10. Figures: setup
++8.4 ps at SS, hold +1.4 ps at FF, no slew or capacitance miss, IR drop
+1.05% of VDD, 100.2 mW at TT on the workload, 8.000 cycles a pixel at each
+pyramid level, 56.2% utilization, clock skew 76.6 ps at SS.
 
 Contents
 ~~~~~~~~
@@ -69,5 +72,11 @@ Known limitations
 - Hold at FF has about 1.4 ps in hand and the core clock skew about 3 ps under
   its 80 ps limit with the final wires. The layout tool's extraction reads hold
   about 4 ps better than sign-off's, which the post-route hold margin covers.
+- Mutant 108 (the reset value of ``u_ingest.slot_close_q`` inverted)
+  survives at the release run. By reasoning, not by a tool's proof, it
+  changes no port after a reset, since the ring tag entry it writes is
+  cleared before it can be read; 19 of 20 control mutants were caught.
+- Sign-off's DRC ran its deck on 116 of the die's 580 windows at the release
+  too. The router reports no violation on the whole layout.
 - The Liberty models were checked against flat timing at eight ports only.
   Scan capture is not constrained or timed.

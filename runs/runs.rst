@@ -167,3 +167,15 @@ record of run 8.
      - 2,535
      - 56.2%
      - r11_signed_off.rst
+   * - 11
+     - release: clean checkout, ``make signoff`` and ``signoff run --release``, both SIGNOFF PASS
+     - +8.4
+     - 0
+     - +1.4 (FF)
+     - 30
+     - 0
+     - 12,298
+     - 79,850
+     - 2,535
+     - 56.2%
+     - r12_release.rst

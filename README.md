@@ -13,12 +13,14 @@ at 1.125 GHz with ten SRAM macros.
 
 ## Targets and results
 
-Figures come from run 10 in `runs/runs.rst`: `make signoff` on a clean
-checkout of commit 878f518 with an empty build folder, which ended in SIGNOFF
-PASS with every own check passing. Its layout is byte for byte that of run 9.
-The routed view is `runs/layout_routed.png`.
+Figures come from run 11, the release run in `runs/runs.rst`: `make signoff`
+on a clean checkout of commit cf0f57c with an empty build folder, then
+`signoff run signoff/palmela_ofe.toml --release` on the same checkout, both
+ending in SIGNOFF PASS with every own check passing. Its layout is byte for
+byte that of runs 9 and 10 (GDS apart from header dates). The routed view is
+`runs/layout_routed.png`.
 
-| Target | Limit | Measured (run 10) | Source |
+| Target | Limit | Measured (run 11, release, cf0f57c) | Source |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.8889 ns | +8.4 ps setup at SS (+142 TT, +215 FF) | sign-off `slack`, extracted parasitics |
 | hold at SS, TT and FF | 0 | +1.4 ps at FF, +8.2 TT, +12.1 SS, both modes | sign-off `slack` |
@@ -33,18 +35,18 @@ The routed view is `runs/layout_routed.png`.
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | sign-off `drc`, `lvs`, `routing` |
 | scan: 16 chains, shift on the final netlist | pass | 16 chains traced and shifted | `scripts/check_floorplan.py`, `make scan-sim` |
 | power at the workload | estimate | 100.2 mW at TT | sign-off `power` (typical SRAM view) |
-| stall path (Result 1) | no exception, setup met | +369 ps in, +177 ps out at SS, no exception reaches it | `make stall-report` |
-| workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level | `make gatesim-final` |
+| stall path (Result 1) | no exception, setup met | +369 ps in, +177 ps out at SS, no exception reaches it | `make stall-report`, run 9 (same layout) |
+| workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level | `make gatesim-final`, run 9 (same layout) |
 
 ## Status
 
-The design is **signed off** at its targets: run 10, `make signoff` from a
-clean checkout, gave SIGNOFF PASS (29 checks passed, the rest not applicable)
-and every own check passed (skew, SLVT share, utilization and floorplan on
-the final layout, scan chain trace, scan shift simulation, four-state
-simulation). `signoff/pending` is empty. The release run
-(`signoff run --release`) was started on that checkout and stopped
-unfinished so that this work could land; release 1.0 is the next step.
+The design is **signed off and released as 1.0**: run 11, on a clean
+checkout of commit cf0f57c, gave SIGNOFF PASS from `make signoff` (29 checks
+passed, the rest not applicable, and every own check passed: skew, SLVT
+share, utilization and floorplan on the final layout, scan chain trace, scan
+shift simulation, four-state simulation) and SIGNOFF PASS from
+`signoff run --release`. `signoff/pending` is empty. See
+`runs/r12_release.rst` and `doc/release_notes.rst`.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
@@ -63,6 +65,13 @@ Open or thin:
 - Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps. The layout tool's
   extraction reads hold 4.1 ps better than sign-off's, which the post-route
   hold margin of 5 ps covers.
+- Mutant 108 (the reset value of `u_ingest.slot_close_q` inverted) survives
+  at the release run; the ordinary run sets it aside by rule. By reasoning,
+  not by a tool's proof, it cannot show at a port after a reset (it writes
+  only a ring tag entry that is cleared before it can be read), so no bench
+  can catch it. 19 of 20 control mutants were caught against a bar of 14.
+- Sign-off's DRC ran its deck on 116 of the die's 580 windows, at the release
+  as well; the router reports no violation on the whole layout.
 - The macros' timing is typical only, so every figure on an SRAM path is an
   estimate, as is power.
 
