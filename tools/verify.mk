@@ -68,13 +68,14 @@ scan-sim: $(SCAN_NETLIST)
 # Unknown values at the ports, RTL and synthesized netlist
 XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_NETLIST ?= $(NETLIST)
+XCHECK_RTL_FILES ?= $(RTL_FILES)
 XCHECK_LINES := 'unknown|words|status_err|XCHECK'
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@mkdir -p $(XCHECK_DIR)
-	@$(RTL_SIM) tests/xcheck/xcheck_tb.sv $(RTL_FILES) $(SRAM_MODELS) $(ICG_MODEL) --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1; \
+	@$(RTL_SIM) tests/xcheck/xcheck_tb.sv $(XCHECK_RTL_FILES) $(SRAM_MODELS) $(ICG_MODEL) --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1; \
 	  status=$$?; grep -E $(XCHECK_LINES) $(XCHECK_DIR)/rtl.log || tail -20 $(XCHECK_DIR)/rtl.log; \
 	  echo "simulator exit $$status"; test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
 
