@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include eco/source.mk
 
 TOP := palmela_ofe
 THREADS ?= 4
@@ -152,6 +153,9 @@ $(VIEW_DIR)/reports/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib scripts/liberty_arcs
 
 views: $(VIEW_FILES) $(LIBERTY_CHECKS)
 	@ls -l $(VIEW_FILES)
+ifeq ($(VIEW_LAYOUT),$(PNR_DIR))
+	$(MAKE) --no-print-directory eco-views
+endif
 
 # Pictures of the placed and the finished layout
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl $(FLOW_COMMON)
@@ -219,12 +223,13 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS)
 
 include tools/verify.mk
+include tests/formal/formal.mk
 
 # Landing check: sources and bench, the flow through placement, equivalence of
 # its netlist, the early sign-off and the floorplan. Each step's verdict is
 # counted, and the last line says how many passed.
 SIGNOFF_CONFIG := signoff/palmela_ofe.toml
-CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early
+CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco formal-slot-close
 CI_LOG := $(BUILD)/ci
 
 ci-signoff-function:
@@ -232,6 +237,10 @@ ci-signoff-function:
 
 ci-signoff-early: $(PNR_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def --out $(BUILD)/signoff/early
+
+# Sources and bench of the release 1.1 ECO, on the patched copy
+ci-signoff-eco: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff/eco_function
 
 ci:
 	@mkdir -p $(CI_LOG)
@@ -244,10 +253,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off: every stage from a clean checkout to GDS, the command's run,
-# and the project's own checks of targets that it does not measure.
-signoff: gds
-	$(MAKE) --no-print-directory signoff-steps
+# Whole sign-off: every stage from a clean checkout to GDS, release 1.0 and
+# the release 1.1 ECO on it, each configuration's run of the command, and the
+# project's own checks of targets that it does not measure, on both layouts.
+signoff: gds eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-steps || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-steps || status=1; \
+	echo "release 1.0: $$(tail -1 $(SIGNOFF_STEPS)/summary.txt 2>/dev/null)"; \
+	echo "release 1.1 ECO: $$(tail -1 $(BUILD)/eco/signoff_steps/summary.txt 2>/dev/null)"; \
+	exit $$status
 
 # Every step runs whatever the ones before it gave, and the summary at the end
 # fails the target unless all passed. A check passes on exit 0 alone, and the
@@ -255,15 +270,17 @@ signoff: gds
 # pending list) is shown as such and fails the target too, since the design is
 # not signed off then.
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-SIGNOFF_CHECKS ?= check-skew check-vt-mix check-final scan-trace scan-sim xcheck
+LAYOUT_CHECKS := check-skew check-vt-mix check-final scan-trace scan-sim xcheck
+SIGNOFF_CHECKS ?= $(LAYOUT_CHECKS) formal-slot-close
 SIGNOFF_STEPS ?= $(BUILD)/signoff_steps
+SIGNOFF_NETLIST ?= $(PNR_DIR)/8_finish.v
 
 signoff-steps:
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
 	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_STEPS)/signoff-run.log; echo $${PIPESTATUS[0]} > $(SIGNOFF_STEPS)/signoff-run.status
 	@mkdir -p $(SIGNOFF_STEPS); for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step SCAN_STAGE=8_finish XCHECK_NETLIST=$(PNR_DIR)/8_finish.v 2>&1 | tee $(SIGNOFF_STEPS)/$$step.log; \
+	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(SIGNOFF_NETLIST) XCHECK_NETLIST=$(SIGNOFF_NETLIST) 2>&1 | tee $(SIGNOFF_STEPS)/$$step.log; \
 	  echo $${PIPESTATUS[0]} > $(SIGNOFF_STEPS)/$$step.status; \
 	done
 	@echo "== summary"; failed=0; \
@@ -276,10 +293,10 @@ signoff-steps:
 	  if [ "$$status" = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-13s %s  exit %s\n' $$step $$result "$${status:-missing}"; \
 	done; \
-	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) steps failed"; \
+	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) steps failed ($(SIGNOFF_CONFIG))" | tee $(SIGNOFF_STEPS)/summary.txt; \
 	test $$failed -eq 0
 .PHONY: signoff-steps
-.PHONY: signoff ci ci-signoff-function ci-signoff-early
+.PHONY: signoff ci ci-signoff-function ci-signoff-early ci-signoff-eco
 
 # Stall path of the sequencer on the final layout at the slow corner, and the
 # exceptions of both modes, none of which may reach it. STALL_SDC names the
@@ -300,3 +317,5 @@ stall-report:
 	    tail -20 $(STALL_REPORT:.txt=.log); echo "stall_q report: exit $$status, see $(STALL_REPORT:.txt=.log): FAIL"; fi; \
 	  test $$status -eq 0 && grep -q ': PASS$$' $(STALL_REPORT)
 .PHONY: stall-report
+
+include eco/layout.mk
