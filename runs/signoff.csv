@@ -16,3 +16,20 @@ palmela_ofe,setup_slack_ns,0.008354
 palmela_ofe,synth_cells,62302
 palmela_ofe,timed_endpoints,73385
 palmela_ofe,wire_length_um,853398
+palmela_ofe_eco,bench_cycles_per_pixel,8
+palmela_ofe_eco,bench_cycles_per_pixel_l0,8
+palmela_ofe_eco,bench_cycles_per_pixel_l1,8
+palmela_ofe_eco,bench_cycles_per_pixel_l2,8
+palmela_ofe_eco,cell_area_um2,12132.3
+palmela_ofe_eco,core_area_um2,54442
+palmela_ofe_eco,die_area_um2,55475.9
+palmela_ofe_eco,excepted_endpoints,871
+palmela_ofe_eco,exceptions,18
+palmela_ofe_eco,hold_slack_ns,0.001353
+palmela_ofe_eco,max_delays_ns,8.833
+palmela_ofe_eco,period_ns,0.8889
+palmela_ofe_eco,power_mw,100.198
+palmela_ofe_eco,setup_slack_ns,0.005689
+palmela_ofe_eco,synth_cells,62424
+palmela_ofe_eco,timed_endpoints,73389
+palmela_ofe_eco,wire_length_um,853958
