@@ -227,3 +227,48 @@ and of the scripts that judge them.
      - The README shows the placed layout (macros, keep-out, cell density and
        pin sides) at a small size, and the routed view stays in ``runs/``.
      - README
+
+Release 1.0
+-----------
+
+These cases came from a review of release 1.0 (run 11) before the first
+change to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A Python bytecode file of the broken-chain case generator was in the
+       repository, although ``.gitignore`` names ``__pycache__``.
+     - low
+     - The file is removed. It had been added before the ignore rule.
+     - ``git ls-files`` lists no ``__pycache__``
+   * - R2
+     - Mutant 108 (the reset value of ``u_ingest.slot_close_q`` inverted)
+       survives sign-off's release draw, and the claim that no input sequence
+       shows it at a port rested on reasoning alone.
+     - medium
+     - A formal miter of two rings, the second with the mutant's close,
+       proves all 24 ring outputs equal in every cycle from any start, by
+       k-induction with two invariants (z3) and by PDR (ABC). The design is
+       unchanged. Out-of-range tag selects (level 3) are modelled as reading
+       0 in both copies, which the RTL leaves to synthesis.
+     - ``make formal-slot-close``, with two broken variants that fail; bench
+       notes, Known survivor
+   * - R3
+     - Sign-off's DRC checks a sample of the die's 580 windows of 10 um
+       (116 a run, more often the dense ones), so most windows of the released
+       layout had never been checked by the deck.
+     - medium
+     - Further draws with ``--seed`` on the 1.0 and 1.1 layouts, and
+       ``scripts/drc_windows.py``, which finds each checked window from its
+       clipped GDS, since the reports number windows only by their order.
+       243 of 580 windows of 1.0 and 223 of 1.1 are now checked, all nine
+       round the ECO among them, with no marker. The rest stay open.
+     - run record ``r14_drc_windows.rst``

@@ -1,6 +1,59 @@
 Palmela-OFE release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 rounds the L2 window centre to the nearest pixel,
+``cx = clamp((sx + 2048) >>> 12, -128, 127)`` and
+``cy = clamp((sy + 2048) >>> 12, -1, 2)``, where release 1.0 took the floor,
+``sx >>> 12`` and ``sy >>> 12``. The search window then reaches at least 2.5
+pixels ahead of the predicted motion and 3.5 behind it, against as little as
+2 ahead in 1.0. Nothing else changes: the L1 and L0 centres, costs, ties,
+steps, the flow word, the ports, the outline, the pins and the throughput are
+those of 1.0.
+
+The change is an ECO on release 1.0's routed database. A new register,
+``u_center.round_x_q``, keeps bit 11 of sx, which the x phase shifts out, and
+the new clamp logic of ``cx_q`` and ``cy_q`` takes the place of the old. The
+ECO added 110 cells (the register, on scan chain 1, and 109 gates), removed
+25 gates and moved none; the clock tree gained the one register as a sink.
+See the run record of run 12.
+
+The release is built by ``make signoff`` from a clean checkout, which
+rebuilds release 1.0 and the ECO on it and signs off both, and then by
+``signoff run signoff/palmela_ofe_eco.toml --release``. Figures of the ECO
+layout: setup +5.7 ps at SS (the same input path as 1.0, whose budget
+reference moved by 2.7 ps), hold +1.4 ps at FF, clock skew 76.6 ps, 100.2 mW
+at TT, 8.000 cycles a pixel at each level, 56.3% utilization.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - changes to RTL, model, specification and bench, as patches to 1.0
+     - ``eco/``, applied by ``make eco-src`` to ``build/eco/src``
+   * - ECO scripts: patch of the routed netlist, placement and routing of the
+       new cells, repair and finish
+     - ``scripts/eco_patch.py``, ``flow/eco/``, ``eco/layout.mk``
+   * - hand-off views of the ECO layout
+     - ``make views`` (with those of 1.0), in ``build/eco/pnr/views``
+   * - sign-off configuration with the frozen table and the ECO's goals
+     - ``signoff/palmela_ofe_eco.toml``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.0 stand. Mutant 108 is now proved harmless by a formal check of
+the ring (``make formal-slot-close``), which sign-off does not read, so it
+still counts as a survivor there. Sign-off's sampled DRC has not yet reached
+every window of either layout (run record ``r14_drc_windows.rst``).
+
+
 Release 1.0
 -----------
 

@@ -179,3 +179,27 @@ record of run 8.
      - 2,535
      - 56.2%
      - r12_release.rst
+   * - 12
+     - release 1.1 ECO on the run-11 database, sign-off (extracted), SIGNOFF PASS
+     - +5.7
+     - 0
+     - +1.4 (FF)
+     - 30 (run 11's; the ECO routes incrementally)
+     - 0
+     - 12,306
+     - 79,935
+     - 2,535
+     - 56.3%
+     - r13_eco_1v1.rst
+   * - 13
+     - release 1.1: clean checkout, ``make signoff`` (1.0 and the ECO) and ``signoff run --release`` of the ECO, all SIGNOFF PASS
+     - +5.7
+     - 0
+     - +1.4 (FF)
+     - 30 (run 11's)
+     - 0
+     - 12,306
+     - 79,935
+     - 2,535
+     - 56.3%
+     - r13_eco_1v1.rst

@@ -11,7 +11,17 @@ at 1.125 GHz with ten SRAM macros.
 
 ![placed layout: cell density in green, SRAM macros in blue, the TSV keep-out in purple, pins on the west, south and east edges](runs/layout_placed.png)
 
-## Targets and results
+## Releases
+
+| Release | L2 window centre | Built by | Sign-off configuration |
+|---|---|---|---|
+| 1.0 | `clamp(s >>> 12)`, the floor | the flow of `flow/` from the RTL in `rtl/` | `signoff/palmela_ofe.toml` |
+| 1.1 | `clamp((s + 2048) >>> 12)`, rounded to the nearest | an ECO on the routed database of 1.0: patches in `eco/`, scripts in `flow/eco/` | `signoff/palmela_ofe_eco.toml` |
+
+Release 1.1 follows 1.0, and nothing else of the block changed (see
+`doc/release_notes.rst`). `make signoff` builds and signs off both.
+
+## Targets and results of release 1.0
 
 Figures come from run 11, the release run in `runs/runs.rst`: `make signoff`
 on a clean checkout of commit cf0f57c with an empty build folder, then
@@ -38,15 +48,40 @@ byte that of runs 9 and 10 (GDS apart from header dates). The routed view is
 | stall path (Result 1) | no exception, setup met | +369 ps in, +177 ps out at SS, no exception reaches it | `make stall-report`, run 9 (same layout) |
 | workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level | `make gatesim-final`, run 9 (same layout) |
 
+## Results of release 1.1
+
+Figures come from run 13, the release run of 1.1 (`runs/r13_eco_1v1.rst`):
+`make signoff` on a clean checkout of commit 08d6dfb with an empty build
+folder rebuilt release 1.0 and the ECO on it, and ended with SIGNOFF PASS for
+both configurations (29 and 30 checks passed) and every own check passing on
+both layouts; `signoff run signoff/palmela_ofe_eco.toml --release` on the same
+commit and the same ECO layout gave SIGNOFF PASS too. The ECO layout is byte
+for byte that of run 12, the first ECO run.
+
+| Target | Limit | Measured (run 13, release 1.1, 08d6dfb) | Source |
+|---|---|---|---|
+| core clock, SS, 5% OCV | 0.8889 ns | +5.7 ps setup at SS (1.0: +8.4, same path, input budget reference 2.7 ps later) | sign-off `slack` |
+| hold at SS, TT and FF | 0 | +1.4 ps at FF, both modes (as 1.0) | sign-off `slack` |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | 110 cells added, 25 removed, 0 resized, 0 moved, 239 nets rerouted | sign-off `frozen`, `goals` |
+| equivalence with the resynthesized patched RTL, RTL check | pass | pass | sign-off `equiv`, `rtl` |
+| cycles per pixel, each level | 8 | 8.000 at L0, L1 and L2 | bench workload run |
+| rounding run: patched RTL passes, 1.0 RTL fails | both | BENCH PASS and BENCH FAIL | `make eco-rounding-check`, on the run-13 checkout |
+| core clock skew | 80 ps | 76.6 ps SS | `scripts/check_skew.tcl` |
+| utilization, SLVT share | 51 to 57%, 28% | 56.3%, 8.6% of 73,990 cells | own checks |
+| scan: 16 chains, shift | pass | pass, the new register on chain 1 | own checks |
+| power at the workload | estimate | 100.2 mW at TT | sign-off `power` |
+
 ## Status
 
-The design is **signed off and released as 1.0**: run 11, on a clean
-checkout of commit cf0f57c, gave SIGNOFF PASS from `make signoff` (29 checks
-passed, the rest not applicable, and every own check passed: skew, SLVT
-share, utilization and floorplan on the final layout, scan chain trace, scan
-shift simulation, four-state simulation) and SIGNOFF PASS from
-`signoff run --release`. `signoff/pending` is empty. See
-`runs/r12_release.rst` and `doc/release_notes.rst`.
+The design is **signed off and released as 1.1**, an ECO on release 1.0:
+run 13, on a clean checkout of commit 08d6dfb, gave SIGNOFF PASS for both
+configurations from `make signoff`, every own check passing on both layouts
+(skew, SLVT share, utilization and floorplan, scan chain trace, scan shift
+simulation, four-state simulation, and the formal check of mutant 108), and
+SIGNOFF PASS from `signoff run signoff/palmela_ofe_eco.toml --release`.
+Release 1.0 (run 11, commit cf0f57c) stays buildable and signed off.
+`signoff/pending` is empty. See `runs/r13_eco_1v1.rst`, `runs/r12_release.rst`
+and `doc/release_notes.rst`.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
@@ -62,16 +97,20 @@ Open or thin:
   strips in front of the macro pins) took it from 2,415 to 30, and a fourth
   (blockages in the keep-out's side channels) made it worse (190). Detailed
   routing ends clean. See `runs/r08_closure.rst`.
-- Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps. The layout tool's
-  extraction reads hold 4.1 ps better than sign-off's, which the post-route
-  hold margin of 5 ps covers.
+- Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps, in both releases.
+  The layout tool's extraction reads hold 4.1 ps better than sign-off's, which
+  the post-route hold margin of 5 ps covers. Setup at SS has 5.7 ps in 1.1
+  against 8.4 in 1.0, on the same input path.
 - Mutant 108 (the reset value of `u_ingest.slot_close_q` inverted) survives
-  at the release run; the ordinary run sets it aside by rule. By reasoning,
-  not by a tool's proof, it cannot show at a port after a reset (it writes
-  only a ring tag entry that is cleared before it can be read), so no bench
-  can catch it. 19 of 20 control mutants were caught against a bar of 14.
-- Sign-off's DRC ran its deck on 116 of the die's 580 windows, at the release
-  as well; the router reports no violation on the whole layout.
+  sign-off's draw in both releases, since sign-off's own proof times out.
+  `make formal-slot-close` proves with SymbiYosys (k-induction and PDR) that
+  it cannot change an output of the ring, so no bench can catch it; the proof
+  models an out-of-range tag select as reading 0 in both copies. 19 of 20
+  control mutants were caught against a bar of 14.
+- Sign-off's DRC checks a sample of the die's 580 windows, 116 a run, drawn by
+  the seed alone and more often in the dense areas. Further seeds have not
+  reached every window of either layout (`runs/r14_drc_windows.rst`). The
+  router reports no violation on either whole layout.
 - The macros' timing is typical only, so every figure on an SRAM path is an
   estimate, as is power.
 
@@ -82,9 +121,10 @@ Open or thin:
 | `doc/` | specification, interface, integration notes, plan review (reStructuredText) |
 | `rtl/` | Verilog, one module per file; `rtl/models/` our SRAM simulation models |
 | `model/` | bit-exact reference model and the generator of the bench vectors |
-| `tb/`, `tests/` | top-level bench, generated vectors (`tests/cases/`), unit benches |
+| `tb/`, `tests/` | top-level bench, generated vectors (`tests/cases/`), unit benches, formal checks (`tests/formal/`) |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | layout stages (OpenROAD commands), settings by stage |
+| `eco/`, `flow/eco/` | release 1.1: patches to the 1.0 sources, make rules, and the ECO stages on the 1.0 database |
 | `tools/` | how each EDA tool is called, the synthesis script, tool versions (see `tools/README.rst`) |
 | `scripts/` | own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items (`signoff/pending`) |
@@ -101,9 +141,12 @@ run the tests. The test command, which `.ci/run` calls, is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants),
 the flow from RTL through placement with its own checks of constraints,
 macros, supplies and floorplan, the equivalence of the placed netlist with
-the RTL, and sign-off's early check on the placed layout. `make signoff`
-rebuilds every stage from a clean checkout to GDS, runs the whole sign-off and
-the own checks, and prints a summary. `make views` writes the hand-off views
-(GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and FF, timing reports),
-`make stall-report` and `make gatesim-final` give the two results. How each
+the RTL, sign-off's early check on the placed layout, sign-off's design and
+bench checks of the release 1.1 sources, and the formal check of mutant 108.
+`make signoff` rebuilds every stage of release 1.0 from a clean checkout to
+GDS, then the release 1.1 ECO on it, runs both sign-off configurations and the
+own checks on both layouts, and prints a summary of each. `make views` writes
+the hand-off views of both layouts (GDS, LEF, netlist, SPEF, SDC by mode,
+Liberty at SS and FF, timing reports), `make stall-report` and
+`make gatesim-final` give the two results of 1.0. How each
 tool is called is in `tools/README.rst`.
