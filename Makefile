@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include eco/source.mk
 include gating/source.mk
+include speed/source.mk
 
 TOP := palmela_ofe
 THREADS ?= 4
@@ -23,7 +24,9 @@ MACROS := fakeram7_256x256 fakeram_256x128
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+# Constraints that synthesis reads
+LAYOUT_SDC ?= constraints/$(TOP)_layout.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_HOOKS)
 
 export PLATFORM_DIR
@@ -52,7 +55,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files and RTL_FILES is empty"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACRO_NAMES="$(MACROS)" \
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(TOP)_layout.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(LAYOUT_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_STAGES=$(SYNTH_DIR)/stages $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
@@ -252,7 +255,7 @@ include tests/formal/formal.mk
 # its netlist, the early sign-off and the floorplan. Each step's verdict is
 # counted, and the last line says how many passed.
 SIGNOFF_CONFIG := signoff/palmela_ofe.toml
-CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close
+CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close
 CI_LOG := $(BUILD)/ci
 
 ci-signoff-function:
@@ -281,30 +284,56 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off: every stage from a clean checkout to GDS of release 1.0,
-# the release 1.1 ECO on it and release 1.2, each configuration's run of the
-# command, and the project's own checks of targets that it does not measure,
-# on all three layouts. Release 1.2's layout builds beside 1.0's and the ECO,
-# and the sign-off runs go side by side, SIGNOFF_JOBS at a time at
-# SIGNOFF_THREADS each, with their output in $(BUILD)/signoff_logs. A run
-# of the command holds up to 8 GB and its tools a few more, so three side by
-# side need about 35 GB.
+# the release 1.1 ECO on it, release 1.2 and release 1.3, then the check that
+# the rebuilt final DEF and netlist of 1.0, 1.1 and 1.2 are those released
+# (signoff/released.sha256), then each configuration's run of the command
+# and the project's own checks of targets that it does not measure, on all
+# four layouts. The sign-off steps go side by side, SIGNOFF_JOBS at a time at
+# SIGNOFF_THREADS each, with their output in $(BUILD)/signoff_logs, and
+# scripts/memory_peak.py records the peak memory of each step (the command,
+# its tools and the own checks) beside its log. A run of the command holds up
+# to 8 GB and its tools more, and three side by side were stopped by the
+# out-of-memory killer on the 48 GiB machine, so two go at once.
 SIGNOFF_THREADS ?= 5
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-RELEASE_STEPS := signoff-steps eco-signoff-steps gating-signoff-steps
+RELEASED := signoff/released.sha256
+RELEASE_STEPS := signoff-steps eco-signoff-steps gating-signoff-steps speed-signoff-steps
 signoff:
-	$(MAKE) --no-print-directory -j2 gds eco-gds gating-gds
+	$(MAKE) --no-print-directory -j2 gds eco-gds gating-gds speed-gds
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@python3 scripts/check_released.py --build $(BUILD) $(RELEASED) 2>&1 | tee $(SIGNOFF_LOGS)/released.log; \
+	  echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/released.status
 	@printf '%s\n' $(RELEASE_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
-	  'echo "== STEP, log $(SIGNOFF_LOGS)/STEP.log"; $(MAKE) --no-print-directory STEP THREADS=$(SIGNOFF_THREADS) \
-	    > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.status'
-	@status=0; for step in $(RELEASE_STEPS); do \
+	  'echo "== STEP, log $(SIGNOFF_LOGS)/STEP.log, started $$(date +%T)"; \
+	   $(MAKE) --no-print-directory STEP THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/STEP.log 2>&1 & pid=$$!; \
+	   python3 scripts/memory_peak.py --pid $$pid --out $(SIGNOFF_LOGS)/STEP.memory & \
+	   wait $$pid; echo $$? > $(SIGNOFF_LOGS)/STEP.status; echo "== STEP ended $$(date +%T), exit $$(cat $(SIGNOFF_LOGS)/STEP.status)"'
+	@status=0; for step in released $(RELEASE_STEPS); do \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 || status=1; \
 	done; \
+	echo "released layouts: $$(tail -1 $(SIGNOFF_LOGS)/released.log 2>/dev/null || echo no result)"; \
 	echo "release 1.0: $$(tail -1 $(SIGNOFF_STEPS)/summary.txt 2>/dev/null || echo no summary)"; \
 	echo "release 1.1 ECO: $$(tail -1 $(BUILD)/eco/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
 	echo "release 1.2: $$(tail -1 $(GATING_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
+	echo "release 1.3: $$(tail -1 $(SPEED_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
+	for step in $(RELEASE_STEPS); do echo "$$step: $$(head -1 $(SIGNOFF_LOGS)/$$step.memory 2>/dev/null || echo no memory figure)"; done; \
 	exit $$status
+
+# The released-layout check on a sample: it passes on the sample as it is,
+# and fails on a copy with one changed byte and on a table whose value does
+# not match its run record.
+RELEASED_CASES := tests/cases/released
+released-check-test:
+	@rm -rf $(BUILD)/released_test && mkdir -p $(BUILD)/released_test && cp -r $(RELEASED_CASES)/build $(BUILD)/released_test/
+	python3 scripts/check_released.py --build $(RELEASED_CASES)/build $(RELEASED_CASES)/released.sha256
+	sed -i 's/sample/samplf/' $(BUILD)/released_test/build/pnr/8_finish.def
+	@if python3 scripts/check_released.py --build $(BUILD)/released_test/build $(RELEASED_CASES)/released.sha256; then \
+	  echo "released-check-test: a changed DEF passed: FAIL"; exit 1; fi
+	@if python3 scripts/check_released.py --build $(RELEASED_CASES)/build $(RELEASED_CASES)/wrong_record.sha256; then \
+	  echo "released-check-test: a value that its record does not give passed: FAIL"; exit 1; fi
+	@echo "released-check-test: the sample passes, the changed copy and the wrong value fail: PASS"
+.PHONY: released-check-test
 
 # Every step runs whatever the ones before it gave, and the summary at the end
 # fails the target unless all passed. A check passes on exit 0 alone, and the
@@ -362,3 +391,4 @@ stall-report:
 
 include eco/layout.mk
 include gating/layout.mk
+include speed/layout.mk

@@ -1,7 +1,9 @@
 # Shared loading for the layout stages
 
 source flow/settings.tcl
-foreach name {build netlist threads} {
+# A release with constraints of its own names them in FLOW_SDC_LAYOUT,
+# FLOW_SDC_FUNC and FLOW_SDC_SHIFT.
+foreach name {build netlist threads sdc_layout sdc_func sdc_shift} {
     if {[info exists ::env(FLOW_[string toupper $name])]} {
         set $name $::env(FLOW_[string toupper $name])
     }

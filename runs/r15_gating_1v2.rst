@@ -310,8 +310,9 @@ Run 17: the release run
 empty build folder and an empty HOME. It took 1 h 59 min (7,130 s) and exited
 2. The three layouts were built in 36 minutes, 1.0's and the ECO beside
 1.2's, and 1.0's routed DEF (sha256 813a0248...) and 1.1's (ce5b7057...) came
-out byte for byte as released. Then the three sign-off steps ran side by
-side:
+out byte for byte as released. Release 1.2's routed DEF (sha256 daf52668...)
+and final netlist (f214ac2e...) were those of run 16. Then the three sign-off
+steps ran side by side:
 
 .. code-block:: text
 

@@ -1,0 +1,52 @@
+# Release 1.3: release 1.2's RTL at 1,200 MHz, synthesized and laid out anew
+# with the stages of flow/ and release 1.2's floorplan and clock tree
+# scripts, inside release 1.2's outline and pins. The stages run in a make of
+# their own on $(SPEED_DIR), with release 1.3's constraints, so that the
+# databases of the releases before stay as they are.
+
+SPEED_PNR := $(SPEED_DIR)/pnr
+SPEED_CONFIG := signoff/palmela_ofe_speed.toml
+SPEED_SDC_DIR := constraints/speed
+SPEED_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(SPEED_SRC)/design.json 2>/dev/null)
+SPEED_STAGE_SCRIPTS ?= STAGE_SCRIPT_1_floorplan=flow/gating/1_floorplan.tcl \
+  STAGE_INPUTS_1_floorplan="flow/1_floorplan.tcl $(GATING_PIN_DEF)" STAGE_SCRIPT_5_cts=flow/gating/5_cts.tcl
+# Synthesis reads an SDC only below its own folder and DESIGN_DIR, and the
+# constraints of 1.3 source the shared files in the folder above theirs.
+SPEED_MAKE = DESIGN_DIR=$(CURDIR)/constraints FLOW_PIN_DEF=$(GATING_PIN_DEF) FLOW_SDC_LAYOUT=$(SPEED_SDC_DIR)/$(TOP)_layout.sdc \
+  FLOW_SDC_FUNC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc FLOW_SDC_SHIFT=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc \
+  $(MAKE) --no-print-directory BUILD=$(SPEED_DIR) RTL_FILES="$(SPEED_RTL_FILES)" \
+  LAYOUT_SDC=$(SPEED_SDC_DIR)/$(TOP)_layout.sdc SDC_FILES="$(wildcard constraints/*.sdc $(SPEED_SDC_DIR)/*.sdc)" \
+  $(SPEED_STAGE_SCRIPTS) MORE_VIEWS= ECO_SRC=$(ECO_SRC) GATING_SRC=$(GATING_SRC) SPEED_SRC=$(SPEED_SRC)
+
+.PHONY: speed-synth speed-place speed-cts speed-groute speed-layout speed-gds speed-views speed-signoff-steps
+
+speed-synth: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) synth
+speed-place: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) place
+speed-cts: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) cts
+speed-groute: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) groute
+speed-layout: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) finish
+speed-gds: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) gds
+speed-views: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
+	$(SPEED_MAKE) views VIEW_LAYOUT=$(SPEED_PNR)
+
+# Sources and bench of release 1.3, on its copy
+ci-signoff-speed: $(SPEED_SRC)/design.json
+	signoff run $(SPEED_CONFIG) --only design,bench --out $(BUILD)/signoff/speed_function
+.PHONY: ci-signoff-speed
+
+# Sign-off of release 1.3 and the own checks on its layout, as for release
+# 1.2, with the stall path report and the workload on the final netlist at
+# release 1.3's clock and constraints.
+SPEED_CHECKS := $(LAYOUT_CHECKS) macro-clocks stall-report gatesim-final
+speed-signoff-steps: $(SPEED_SRC)/design.json
+	$(SPEED_MAKE) signoff-steps SIGNOFF_CONFIG=$(SPEED_CONFIG) SIGNOFF_STEPS=$(SPEED_DIR)/signoff_steps \
+	  SIGNOFF_CHECKS="$(SPEED_CHECKS)" SCAN_TRACE_OPTIONS=--gated-macros STALL_SPEF=$(BUILD)/signoff/palmela_ofe_speed/parasitics/SS.spef \
+	  STALL_SDC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc STALL_SHIFT_SDC=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc \
+	  GATESIM_FINAL_DESIGN=$(SPEED_SRC)/design.json GATESIM_FINAL_BENCH=$(SPEED_SRC)/tb/ofe_tb.sv
