@@ -159,7 +159,7 @@ $(VIEW_DIR)/reports/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib scripts/liberty_arcs
 	  status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # The release layouts' views follow release 1.0's
-MORE_VIEWS ?= eco-views gating-views
+MORE_VIEWS ?= eco-views gating-views speed-views
 views: $(VIEW_FILES) $(LIBERTY_CHECKS)
 	@ls -l $(VIEW_FILES)
 ifeq ($(VIEW_LAYOUT),$(PNR_DIR))
@@ -250,12 +250,13 @@ clean:
 include tools/verify.mk
 include tests/unit/macro_gate.mk
 include tests/formal/formal.mk
+include tests/formal/row_level.mk
 
 # Landing check: sources and bench, the flow through placement, equivalence of
 # its netlist, the early sign-off and the floorplan. Each step's verdict is
 # counted, and the last line says how many passed.
 SIGNOFF_CONFIG := signoff/palmela_ofe.toml
-CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close
+CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close formal-row-level
 CI_LOG := $(BUILD)/ci
 
 ci-signoff-function:

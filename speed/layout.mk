@@ -1,8 +1,8 @@
 # Release 1.3: release 1.2's RTL at 1,200 MHz, synthesized and laid out anew
-# with the stages of flow/ and release 1.2's floorplan and clock tree
-# scripts, inside release 1.2's outline and pins. The stages run in a make of
-# their own on $(SPEED_DIR), with release 1.3's constraints, so that the
-# databases of the releases before stay as they are.
+# with the stages of flow/, release 1.2's floorplan stage and a clock tree
+# stage of its own, inside release 1.2's outline and pins. The stages run in
+# a make of their own on $(SPEED_DIR), with release 1.3's constraints, so
+# that the databases of the releases before stay as they are.
 
 SPEED_PNR := $(SPEED_DIR)/pnr
 SPEED_CONFIG := signoff/palmela_ofe_speed.toml
@@ -10,7 +10,8 @@ SPEED_SDC_DIR := constraints/speed
 SPEED_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(SPEED_SRC)/design.json 2>/dev/null)
 SPEED_STAGE_SCRIPTS ?= STAGE_SCRIPT_1_floorplan=flow/gating/1_floorplan.tcl \
-  STAGE_INPUTS_1_floorplan="flow/1_floorplan.tcl $(GATING_PIN_DEF)" STAGE_SCRIPT_5_cts=flow/gating/5_cts.tcl
+  STAGE_INPUTS_1_floorplan="flow/1_floorplan.tcl $(GATING_PIN_DEF)" STAGE_SCRIPT_5_cts=flow/speed/5_cts.tcl \
+  STAGE_INPUTS_5_cts=flow/gating/5_cts.tcl
 # Synthesis reads an SDC only below its own folder and DESIGN_DIR, and the
 # constraints of 1.3 source the shared files in the folder above theirs.
 SPEED_MAKE = DESIGN_DIR=$(CURDIR)/constraints FLOW_PIN_DEF=$(GATING_PIN_DEF) FLOW_SDC_LAYOUT=$(SPEED_SDC_DIR)/$(TOP)_layout.sdc \
@@ -44,7 +45,7 @@ ci-signoff-speed: $(SPEED_SRC)/design.json
 # Sign-off of release 1.3 and the own checks on its layout, as for release
 # 1.2, with the stall path report and the workload on the final netlist at
 # release 1.3's clock and constraints.
-SPEED_CHECKS := $(LAYOUT_CHECKS) macro-clocks stall-report gatesim-final
+SPEED_CHECKS := $(LAYOUT_CHECKS) macro-clocks stall-report gatesim-final formal-row-level
 speed-signoff-steps: $(SPEED_SRC)/design.json
 	$(SPEED_MAKE) signoff-steps SIGNOFF_CONFIG=$(SPEED_CONFIG) SIGNOFF_STEPS=$(SPEED_DIR)/signoff_steps \
 	  SIGNOFF_CHECKS="$(SPEED_CHECKS)" SCAN_TRACE_OPTIONS=--gated-macros STALL_SPEF=$(BUILD)/signoff/palmela_ofe_speed/parasitics/SS.spef \
