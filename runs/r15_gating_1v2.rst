@@ -23,7 +23,8 @@ Runs 14 to 16: the layout
 -------------------------
 
 Synthesis of the gated RTL gave 56,611 cells and 31,367 um2 (macros
-included), against 62,152 cells and 31,793 um2 for release 1.0: the 297
+included), against 62,312 cells and 31,793 um2 for release 1.0 (the
+synthesis logs of the clean rebuild of 5187b0a): the 297
 clock gates (81 of them from 1.0) take 78 um2, and the enable multiplexers in
 front of 3,200 flops, about 380 um2, are gone.
 

@@ -39,7 +39,7 @@ byte that of runs 9 and 10 (GDS apart from header dates). The routed view is
 | static IR drop per rail | 2% | 1.05% VDD (7.4 mV), 0.79% VSS | sign-off `ir`, bump pads as sources |
 | cycles per pixel, unstalled, each level | 8 | 8.000 at L0, L1 and L2 | bench workload run, 99,722 cycles |
 | outline (frozen at RTL freeze) | 55,470 to 55,480 um2 | 55,476 um2 | sign-off `goals` |
-| synthesized cells (planned placed: about 50,000) | 150,000 | 62,152 | sign-off `size` |
+| synthesized cells (planned placed: about 50,000) | 100,000 | 62,302 | sign-off `size` (synth_cells of run 11's release run, runs/r12_release.rst) |
 | utilization over free area | 54% (51 to 57) | 56.2% of 21,863 um2 on the final layout | `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 28% | 8.6% of 73,905 cells | `scripts/check_vt_mix.py` |
 | core clock skew, SRAM pins included | 80 ps | 76.6 ps SS, 42.3 ps FF, final wires | `scripts/check_skew.tcl` |
