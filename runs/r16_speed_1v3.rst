@@ -156,3 +156,187 @@ the 160 ps of run 18's routed tree).
      - 26 gates copied, 1,378 flops moved to the copies: 96.4 ps at global
        route, the latest flop 38 ps after the mean, setup +15.9 ps, 355
        tracks of overflow
+
+Run 19: the layout of release 1.3
+---------------------------------
+
+Run 19 is run 18 from the clock tree on, with the gate copies
+(``flow/speed/5_cts.tcl``). Global routing ended with 355 tracks of overflow
+and the router with no violation, in 16 minutes from the tree. Sign-off's
+timing, electrical, clock, power and equivalence checks (``--only``, the
+copied gates proved as enables):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: power_mw=78.222 period_ns=0.8333 setup_slack_ns=0.010352 hold_slack_ns=0.001022
+
+Endpoints within 60 ps at SS, by class, on sign-off's parasitics of run 19
+(the layout tool's timer gives +10.4 ps setup and +1.1 ps hold, as sign-off):
+
+.. code-block:: text
+
+    class                     10..25     >= 25    all  worst (ps)
+    port paths                     0        56     56     42.4
+    lanes                          4       101    105     10.4
+    tracker                        2         2      4     19.3
+    other: u_center                0         2      2     26.3
+    other: u_ring                  0         2      2     43.5
+    all                            6       163    169
+
+The 20 worst setup endpoints at SS (ps of slack):
+
+.. code-block:: text
+
+      10.4  u_lane[0].product_q[96]/QN -> u_lane[0].quad_q[1][16]/D
+      13.3  u_lane[0].product_q[0]/QN -> u_lane[0].quad_q[0][16]/D
+      19.3  u_tracker.state13_q[28]/QN -> u_tracker.step_y14_q[1]/D
+      21.1  u_lane[0].product_q[96]/QN -> u_lane[0].quad_q[1][17]/D
+      22.1  u_tracker.state13_q[28]/QN -> u_tracker.step_y14_q[0]/D
+      23.6  u_lane[2].product_q[64]/QN -> u_lane[2].quad_q[1][16]/D
+      25.1  u_lane[7].product_q[16]/QN -> u_lane[7].quad_q[0][16]/D
+      25.6  u_lane[3].product_q[32]/QN -> u_lane[3].quad_q[0][16]/D
+      26.3  u_center.multiplier_one_q[1]/QN -> u_center.accumulator_q[13]/D
+      26.6  u_above.product_q[4]/QN -> u_above.quad_q[0][16]/D
+      27.7  u_lane[0].product_q[0]/QN -> u_lane[0].quad_q[0][17]/D
+      29.9  u_lane[5].current_q[26]/QN -> u_lane[5].product_q[62]/D
+      30.9  u_lane[5].current_q[33]/QN -> u_lane[5].product_q[78]/D
+      31.7  u_lane[1].product_q[32]/QN -> u_lane[1].quad_q[0][16]/D
+      32.3  u_above.product_q[64]/QN -> u_above.quad_q[1][16]/D
+      32.6  u_lane[7].product_q[112]/QN -> u_lane[7].quad_q[1][16]/D
+      34.4  u_tracker.right14_q[2]/QN -> u_tracker.step_x15_q[0]/D
+      35.1  u_lane[5].current_q[8]/QN -> u_lane[5].product_q[30]/D
+      35.4  u_lane[5].candidate_q[43]/QN -> u_lane[5].product_q[94]/D
+      36.1  u_lane[4].product_q[96]/QN -> u_lane[4].quad_q[1][16]/D
+
+Hold at FF comes closest on shift paths and on the SRAM inputs: 192 ends
+within 10 ps, the worst ``u_segment.cur_q[84]`` to ``cur10_q[84]`` at
++1.1 ps (129 of the 192 in the segment register, 46 at SRAM inputs, worst
++1.8 ps).
+
+No RTL changed: the lanes, the port path into the packer and the tracker
+closed with synthesis at the new period, placement, sizing and SLVT cells
+(13.5% of cells against 7.1%), and the packer path (-22.2 ps on 1.2's
+layout) now has 42 ps to spare.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 at 888.9 ps
+     - 1.2 at 833.3 ps
+     - 1.3 (run 19)
+   * - setup at SS, func / shift (ps)
+     - +32.3 / +331.7
+     - -23.3 / +2,879.5
+     - +10.4 / +2,884.5
+   * - hold at FF, func / shift (ps)
+     - +2.8 / +2.1
+     - +2.8 / +2.1
+     - +1.1 / +1.1
+   * - failing setup endpoints at SS
+     - 0
+     - 79
+     - 0
+   * - skew at SS / FF (ps, own check)
+     - 75.8 / 51.4
+     - the same tree
+     - 62.1 / 40.2 (flops alone 35.3 / 24.2)
+   * - SRAM clock pins at SS against the flop mean (ps)
+     - -22.3 to -49.7
+     - the same tree
+     - -12.0 to -42.0, slew 27.6 to 29.4
+   * - hold cells
+     - 2,933
+     - the same
+     - 2,080
+   * - clock tree cells
+     - 1,476
+     - the same
+     - 1,519
+   * - SLVT share of cells
+     - 7.1% of 68,176
+     - the same
+     - 13.5% of 68,653
+   * - synthesized cells (synthesis log)
+     - 56,611
+     - the same
+     - 56,944
+   * - utilization over the free area
+     - 54.8%
+     - the same
+     - 54.9%
+   * - global routing overflow (tracks)
+     - 96
+     - the same
+     - 355
+   * - cycles a pixel (gate-level workload)
+     - 8.000
+     - the bench fails its gyro run at 833 ps
+     - 8.000 at each level, at 830 ps
+
+The SRAM arrivals of run 19 at SS, TT and FF, against the flop means of
+350.4, 260.1 and 209.8 ps (``make macro-clocks``):
+
+.. code-block:: text
+
+    macro                 SS      TT      FF    slew SS (ps)
+    u_cost_mem[0]      -29.6   -24.8   -21.7    28.1
+    u_cost_mem[1]      -26.0   -21.6   -18.9    27.3
+    u_ring_mem[0]      -34.8   -26.8   -21.9    29.0
+    u_ring_mem[1]      -35.0   -28.6   -25.1    28.3
+    u_ring_mem[2]      -23.2   -20.2   -17.9    28.2
+    u_ring_mem[3]      -42.0   -33.4   -28.2    29.4
+    u_ring_mem[4]      -39.5   -31.6   -27.0    27.6
+    u_ring_mem[5]      -21.3   -18.3   -16.1    28.4
+    u_row_mem[0]       -12.0   -12.2   -11.8    29.0
+    u_row_mem[1]       -28.2   -25.3   -23.5    27.6
+
+Power
+~~~~~
+
+Sign-off's power at TT on the workload, with the core clock at 830 ps for
+1.3 (``scripts/power_parts.py``). The third column scales 1.2's dynamic power
+by 888.9/830; leakage stays.
+
+.. code-block:: text
+
+    power by part, mW                          1.2     1.2 scaled     1.3
+    total (power_mw)                          74.3           77.9    78.2
+    SRAM Liberty power (macro rows)           13.8           14.7    14.7
+    SRAM fixed estimates                      24.0           24.0    24.0
+    registers (SDF*, DFF* cells)              15.2           16.3    15.9
+    clock network                              9.7           10.4    10.6
+    combinational                             11.7           12.5    13.0
+    leakage, within the parts above           1.41           1.41    1.44
+
+Closure cost 0.3 mW over the clock's own share. The combinational part took
+0.5 mW: 1,006 more repair and port buffers (8,730) and twice the SLVT cells,
+less 853 hold cells. The clock network took 0.2 mW: the 26 gate copies and
+43 more tree cells (run 18, without the copies, had 10.0 mW there and 77.5 mW
+in all). The registers gave 0.4 mW back. Sign-off's 78.2 mW is under the
+goal of 78.3 mW by 0.08 mW, so with the ten macros' estimates at 830 ps
+(25.7 mW in place of 24.0) the block draws 79.9 mW against the 80 mW of the
+specification.
+
+Global routing overflow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow lies where 1.2's did, at the mouth between the keep-out's
+south-east corner and ``u_ring_mem[5]``'s pin edge, and along that edge
+(``runs/congestion_1v2.png``, ``runs/congestion_1v3.png``): 168 of 355 tracks
+in x 160 to 200 um, y 60 to 120 um, against 79 of 96 in 1.2 and 18 of 30 in
+1.0. The nets there are the macro's read data into the segment's capture
+registers of ring word 5, its write data, and repair buffer chains to the
+lanes. In 1.0 16 such nets joined the macro and the segment there, in 1.2 72,
+and ring word 5's capture registers sit at a median height of 35, 47 and
+92 um in 1.0, 1.2 and 1.3: placed for the faster clock, they moved into the
+mouth. The router resolved it in each layout with no violation, and no path
+through the mouth is among the 20 worst, so we left it.

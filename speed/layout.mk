@@ -46,8 +46,41 @@ ci-signoff-speed: $(SPEED_SRC)/design.json
 # 1.2, with the stall path report and the workload on the final netlist at
 # release 1.3's clock and constraints.
 SPEED_CHECKS := $(LAYOUT_CHECKS) macro-clocks stall-report gatesim-final formal-row-level
+SPEED_CHECK_VARS = SCAN_TRACE_OPTIONS=--gated-macros STALL_SPEF=$(BUILD)/signoff/palmela_ofe_speed/parasitics/SS.spef \
+  STALL_SDC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc STALL_SHIFT_SDC=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc \
+  GATESIM_FINAL_DESIGN=$(SPEED_SRC)/design.json GATESIM_FINAL_BENCH=$(SPEED_SRC)/tb/ofe_tb.sv
 speed-signoff-steps: $(SPEED_SRC)/design.json
 	$(SPEED_MAKE) signoff-steps SIGNOFF_CONFIG=$(SPEED_CONFIG) SIGNOFF_STEPS=$(SPEED_DIR)/signoff_steps \
-	  SIGNOFF_CHECKS="$(SPEED_CHECKS)" SCAN_TRACE_OPTIONS=--gated-macros STALL_SPEF=$(BUILD)/signoff/palmela_ofe_speed/parasitics/SS.spef \
-	  STALL_SDC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc STALL_SHIFT_SDC=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc \
-	  GATESIM_FINAL_DESIGN=$(SPEED_SRC)/design.json GATESIM_FINAL_BENCH=$(SPEED_SRC)/tb/ofe_tb.sv
+	  SIGNOFF_CHECKS="$(SPEED_CHECKS)" $(SPEED_CHECK_VARS)
+
+# The own checks alone, for work between layouts; each runs whatever the ones
+# before it gave, and the target fails if any failed. SPEED_OWN_CHECKS picks
+# some of them.
+SPEED_OWN_CHECKS ?= $(SPEED_CHECKS)
+speed-own-checks: $(SPEED_SRC)/design.json
+	@failed=""; for step in $(SPEED_OWN_CHECKS); do \
+	  $(SPEED_MAKE) $$step SCAN_NETLIST=$(SPEED_PNR)/8_finish.v XCHECK_NETLIST=$(SPEED_PNR)/8_finish.v $(SPEED_CHECK_VARS) \
+	    || failed="$$failed $$step"; \
+	done; test -z "$$failed" || { echo "speed-own-checks failed:$$failed"; exit 1; }
+.PHONY: speed-own-checks
+
+# Endpoints by class and slack at SS (setup) and FF (hold) on sign-off's
+# parasitics of the final layout, and the picture with the cells of the worst
+# setup paths and the copied clock gates marked
+SPEED_TIMING := $(SPEED_PNR)/timing
+SPEED_SIGNOFF_SPEF := $(BUILD)/signoff/palmela_ofe_speed/parasitics
+speed-timing: $(SPEED_PNR)/8_finish.def
+	@mkdir -p $(SPEED_TIMING)
+	@for check in "SS setup" "FF hold"; do set -- $$check; \
+	  TIMING_LAYOUT=$< TIMING_SPEF=$(SPEED_SIGNOFF_SPEF)/$$1.spef TIMING_SDC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc \
+	  TIMING_CORNER=$$1 TIMING_CHECK=$$2 TIMING_LIMIT=25 TIMING_OUT=$(SPEED_TIMING)/$$2_$$1.tsv \
+	    $(PNR) scripts/timing_classes.tcl > $(SPEED_TIMING)/$$2_$$1.log 2>&1 || { tail -5 $(SPEED_TIMING)/$$2_$$1.log; exit 1; }; \
+	  grep -h 'endpoints timed\|worst slack' $(SPEED_TIMING)/$$2_$$1.log; \
+	  python3 scripts/timing_classes.py $(SPEED_TIMING)/$$2_$$1.tsv || exit 1; \
+	done
+$(SPEED_PNR)/layout_1v3.png: $(SPEED_PNR)/8_finish.def flow/speed/picture.tcl scripts/critical_cells.py
+	python3 scripts/critical_cells.py $(SPEED_TIMING)/setup_SS.rpt --out $(SPEED_TIMING)/critical.txt
+	PICTURE_DEF=$< PICTURE_MARKED=$(SPEED_TIMING)/critical.txt PICTURE_PNG=$(abspath $@) $(VIEWER) flow/speed/picture.tcl \
+	  > $(SPEED_PNR)/logs/picture_1v3.log 2>&1 || { tail -20 $(SPEED_PNR)/logs/picture_1v3.log; exit 1; }
+speed-picture: $(SPEED_PNR)/layout_1v3.png
+.PHONY: speed-timing speed-picture
