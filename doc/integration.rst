@@ -820,3 +820,73 @@ differ from 1.0's:
      - ``fab_clk``
      - 54
      - no
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 at 1,200 MHz: the same function, ports, pins,
+outline, keep-out, macro places and power grid, with the core clock at
+833.3 ps. The layout was built anew, so the top must take the timing views
+again from the 1.3 layout (``make views`` writes them to
+``build/speed/pnr/views``, with the SDC of each mode at the new period).
+Figures in this section come from run 19 in ``runs/runs.rst``.
+
+Clock and port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 833.3 ps with the uncertainties of 1.2 (27 ps setup, 8 ps
+hold) and 5% OCV. ``clk_fab`` and the scan shift clock are unchanged. The port
+budgets stay absolute and count from the mean clock arrival at the port
+registers, so the block keeps 55.6 ps less of each core port path than in
+1.2. Worst slack by port group at SS, on sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Worst slack at SS
+   * - ``feat_valid``, ``feat_data``, ``feat_hdr`` (in)
+     - 400 ps
+     - +42.4 ps (``feat_valid`` to ``u_ingest.input_data_q[14]``)
+   * - ``flow_ready`` (in)
+     - 445 ps
+     - +46.8 ps (to ``u_packer.count_q[3]``)
+   * - ``feat_ready`` (out)
+     - 400 ps
+     - +172.0 ps
+   * - flow stream and ``status_err`` (out)
+     - 445 ps
+     - +73.5 ps (``status_err[3]``)
+   * - ``gyro_valid``, ``gyro_data`` (in, fabric clock)
+     - 2.0 ns
+     - over 400 ps
+
+The crossing bounds in functional mode are half a core period (416.7 ps) into
+the first stage of each core-domain synchronizer and one core period
+(833.3 ps) on the gyro data wires, and the top must keep the gyro sample
+register's outputs and the reset pins within them as before.
+
+Clock tree
+~~~~~~~~~~
+
+Each SRAM is clocked through its own gate as in 1.2. The layout also holds
+26 copies of register clock gates (named after the gate, with ``_east`` or
+``_west`` added), each clocking the flops of its gate that lie on that side
+of the keep-out. They take the same clock, enable and test enable as the
+gate they copy, so scan and functional behaviour are unchanged. The macro
+pins arrive 12.0 to 42.0 ps ahead of the flop mean at SS (11.8 to 28.2 ps at
+FF), with slews up to 29.4 ps, and the skew over all clock pins is 62.1 ps at
+SS and 40.2 ps at FF.
+
+Power
+~~~~~
+
+Power at the functional workload at TT, with the core clock at 830 ps, is
+78.2 mW by sign-off, which counts each macro at its estimate of 3 mW or
+1.5 mW given at 1.125 GHz (24.0 mW for the ten). At 830 ps those estimates
+are 3.21 and 1.61 mW, 25.7 mW for the ten, so the block draws about 79.9 mW,
+under the 80 mW of the specification. The static drop that sign-off reports
+counts the macros at 24.0 mW; with every macro current scaled to 830 ps the
+drop at any point grows by at most 7.1%, since it is linear in the currents
+(the bound is given with the release run in the run record).

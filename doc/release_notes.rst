@@ -1,6 +1,63 @@
 Palmela-OFE release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a speed grade of release 1.2: the same RTL, closed at
+1,200 MHz (833.3 ps) for the sensor's 2,048 fps mode, where a frame takes
+88.1% of the engine at eight cycles a pixel, as the 1,920 fps mode does at
+1.125 GHz. The flow words, cycles a pixel, stall behaviour, ports, pins,
+outline, macro places, power grid, resets, configuration packets and scan
+shift are those of 1.2, cycle for cycle at every port. Only the core clock
+changes. The port budgets are absolute, so the block's share of each core
+port path is 55.6 ps shorter, and the crossing and reset bounds follow the
+period (half and one core period).
+
+The layout is built anew from 1.2's sources with release 1.3's constraints
+(``constraints/speed/``). One stage is new: the clock tree stage copies each
+register clock gate whose flops lie on both sides of the keep-out, so that
+no gated clock wire runs round it. Without the copies the skew at SS was
+160 ps against the 80 ps limit. Figures of the 1.3 layout (run 19): setup
++10.4 ps at SS, hold +1.0 ps at FF, skew 62.1 ps at SS and 40.2 ps at FF,
+power 78.2 mW at TT on the workload at 830 ps, 13.5% SLVT cells, 54.9%
+utilization. See ``runs/r16_speed_1v3.rst``.
+
+Every bench run of 1.3 runs the core clock at 830 ps, since the locked
+bench's gyro run cannot reach all its phase bins at 833.3 ps (the
+specification of the 1.3 copy, Release 1.3). Power is measured there too,
+and the goal of 80 mW holds when sign-off's figure, which counts the macros
+at their 1.125 GHz estimates, is at most 78.3 mW.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - specification of the speed grade, as a patch to 1.2's copy
+     - ``speed/spec.patch``, applied by ``make speed-src`` to
+       ``build/speed/src``
+   * - constraints at 833.3 ps, by mode
+     - ``constraints/speed/``
+   * - layout: 1.2's floorplan stage, the clock tree stage with gate copies
+     - ``flow/speed/``, ``speed/layout.mk``, in ``build/speed``
+   * - hand-off views of the 1.3 layout
+     - ``make views`` (with those of 1.0 to 1.2), in
+       ``build/speed/pnr/views``
+   * - sign-off configuration, with the frozen abstract of 1.2 and the
+       period and power goals
+     - ``signoff/palmela_ofe_speed.toml``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.2 stand. Margins are thin: hold has 1.0 ps at FF and power
+0.08 mW under its goal. The SRAM power is an estimate, and at 830 ps the
+estimates are 25.7 mW, not the 24.0 mW that sign-off adds.
+
 Release 1.2
 -----------
 

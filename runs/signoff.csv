@@ -50,3 +50,20 @@ palmela_ofe_gating,setup_slack_ns,0.031255
 palmela_ofe_gating,synth_cells,56601
 palmela_ofe_gating,timed_endpoints,73821
 palmela_ofe_gating,wire_length_um,844196
+palmela_ofe_speed,bench_cycles_per_pixel,8
+palmela_ofe_speed,bench_cycles_per_pixel_l0,8
+palmela_ofe_speed,bench_cycles_per_pixel_l1,8
+palmela_ofe_speed,bench_cycles_per_pixel_l2,8
+palmela_ofe_speed,cell_area_um2,11835.1
+palmela_ofe_speed,core_area_um2,54442
+palmela_ofe_speed,die_area_um2,55475.9
+palmela_ofe_speed,excepted_endpoints,213
+palmela_ofe_speed,exceptions,18
+palmela_ofe_speed,hold_slack_ns,0.001022
+palmela_ofe_speed,max_delays_ns,18.7499
+palmela_ofe_speed,period_ns,0.8333
+palmela_ofe_speed,power_mw,78.2218
+palmela_ofe_speed,setup_slack_ns,0.010352
+palmela_ofe_speed,synth_cells,56934
+palmela_ofe_speed,timed_endpoints,73872
+palmela_ofe_speed,wire_length_um,885600
