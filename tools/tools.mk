@@ -5,7 +5,9 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-SYNTH = $(GATESYN) tools/synth.tcl
+# gatesyn lets an SDC read only below its own folder and DESIGN_DIR; release
+# 1.3's constraints in constraints/speed/ source the shared files above them.
+SYNTH = DESIGN_DIR=$(CURDIR)/constraints $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit
 # Options and commands of the layout tool beyond OpenROAD's, which flow/common.tcl sources
 export FLOW_HOOKS := tools/layout_hooks.tcl
