@@ -340,3 +340,46 @@ and ring word 5's capture registers sit at a median height of 35, 47 and
 92 um in 1.0, 1.2 and 1.3: placed for the faster clock, they moved into the
 mouth. The router resolved it in each layout with no violation, and no path
 through the mouth is among the 20 worst, so we left it.
+
+``make signoff`` of four releases
+---------------------------------
+
+``make signoff THREADS=8`` ran on a clean clone of 64f4805 (the first 1.3
+commit, before the gate copies) with an empty build folder and an empty HOME,
+from 06:00. It rebuilt the four layouts in 37 minutes, and the released-layout
+check (``scripts/check_released.py``, against ``signoff/released.sha256``)
+found the final DEF and netlist of 1.0, 1.1 and 1.2 equal to their released
+sha256:
+
+.. code-block:: text
+
+    released 1.0 pnr/8_finish.def: 813a0248e5b2834c... (runs/r12_release.rst): PASS
+    released 1.0 pnr/8_finish.v: 6ed47c5cd7a6377b... (runs/r12_release.rst): PASS
+    released 1.1 eco/pnr/8_finish.def: ce5b7057fd62beb3... (runs/r13_eco_1v1.rst): PASS
+    released 1.1 eco/pnr/8_finish.v: c995f536dfa338ce... (runs/r13_eco_1v1.rst): PASS
+    released 1.2 gating/pnr/8_finish.def: daf52668701d2b5f... (runs/r15_gating_1v2.rst): PASS
+    released 1.2 gating/pnr/8_finish.v: f214ac2e230ebcc3... (runs/r15_gating_1v2.rst): PASS
+    released layouts: 6 of 6 files equal their released sha256: PASS
+
+The check fails on a sample DEF with one changed byte and on a table value
+that its run record does not give (``make released-check-test``, in CI).
+Then the sign-off steps ran two at a time:
+
+.. code-block:: text
+
+    release 1.0  06:37 to 07:56  SIGNOFF PASS (29 passed), 8 of 8 own steps passed, peak 16.0 GiB
+    release 1.1  06:37 to 07:55  SIGNOFF PASS (30 passed), 7 of 7 own steps passed, peak 19.6 GiB
+    release 1.2  07:55 to 08:26  17 checks passed, then its run of the command was stopped by the
+                                 out-of-memory killer (peak 21.2 GiB until then)
+    release 1.3  07:56 to 08:30  the first layout's flow; stopped by hand (slack had failed, as in run 18)
+
+The peaks are the resident memory summed over each step's processes
+(``scripts/memory_peak.py``), which counts memory that processes share more
+than once, so they are upper bounds. The out-of-memory kill was of our own
+making: beside the two steps we ran run 19's sign-off, its record run and a
+rebuild of 1.2's layout. Once 1.2's step had failed and 1.3's flow had
+changed, we stopped the run at 08:30 to give the 1.3 release run the machine.
+So ``make signoff`` has again not completed for all releases in one run; it
+got through the layouts, the released check and the sign-off of 1.0 and 1.1.
+Two steps at a time need up to about 41 GiB by these peaks, which leaves the
+48 GiB machine nothing for other work.

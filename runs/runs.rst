@@ -257,3 +257,30 @@ record of run 8.
      - 2,933
      - 54.8%
      - r15_gating_1v2.rst
+   * - 18
+     - release 1.3, first layout: 1.2's scripts at 833.3 ps; sign-off of
+       slack, electrical, clocks and power; own skew check 160.1 ps, FAIL
+     - -0.6
+     - -0.6
+     - +3.0 (FF)
+     - 310
+     - 0
+     -
+     - 76,022
+     -
+     -
+     - r16_speed_1v3.rst
+   * - 19
+     - as 18, a copy of each clock gate whose flops lie on both sides of
+       the keep-out; sign-off of slack, electrical, clocks, power and
+       equivalence, then the record
+     - +10.4
+     - 0
+     - +1.0 (FF)
+     - 355
+     - 0
+     - 12,008
+     - 74,598
+     - 2,080
+     - 54.9%
+     - r16_speed_1v3.rst

@@ -12,9 +12,7 @@ SPEED_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load
 SPEED_STAGE_SCRIPTS ?= STAGE_SCRIPT_1_floorplan=flow/gating/1_floorplan.tcl \
   STAGE_INPUTS_1_floorplan="flow/1_floorplan.tcl $(GATING_PIN_DEF)" STAGE_SCRIPT_5_cts=flow/speed/5_cts.tcl \
   STAGE_INPUTS_5_cts=flow/gating/5_cts.tcl
-# Synthesis reads an SDC only below its own folder and DESIGN_DIR, and the
-# constraints of 1.3 source the shared files in the folder above theirs.
-SPEED_MAKE = DESIGN_DIR=$(CURDIR)/constraints FLOW_PIN_DEF=$(GATING_PIN_DEF) FLOW_SDC_LAYOUT=$(SPEED_SDC_DIR)/$(TOP)_layout.sdc \
+SPEED_MAKE = FLOW_PIN_DEF=$(GATING_PIN_DEF) FLOW_SDC_LAYOUT=$(SPEED_SDC_DIR)/$(TOP)_layout.sdc \
   FLOW_SDC_FUNC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc FLOW_SDC_SHIFT=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc \
   $(MAKE) --no-print-directory BUILD=$(SPEED_DIR) RTL_FILES="$(SPEED_RTL_FILES)" \
   LAYOUT_SDC=$(SPEED_SDC_DIR)/$(TOP)_layout.sdc SDC_FILES="$(wildcard constraints/*.sdc $(SPEED_SDC_DIR)/*.sdc)" \

@@ -7,7 +7,7 @@ in rolling-shutter row order, correlates each pixel with an 8 x 8 window of
 previous-frame features centred by gyro prediction at the coarsest level and by
 the coarser result below it, and sends one 32-bit flow word a pixel (half-pixel
 x and y, and the peak correlation). It is one flat ASAP7 block, `palmela_ofe`,
-at 1.125 GHz with ten SRAM macros.
+at 1.125 GHz with ten SRAM macros, and at 1.2 GHz in release 1.3.
 
 ![placed layout: cell density in green, SRAM macros in blue, the TSV keep-out in purple, pins on the west, south and east edges](runs/layout_placed.png)
 
@@ -18,9 +18,12 @@ at 1.125 GHz with ten SRAM macros.
 | 1.0 | L2 window centre `clamp(s >>> 12)`, the floor | the flow of `flow/` from the RTL in `rtl/` | `signoff/palmela_ofe.toml` |
 | 1.1 | L2 window centre `clamp((s + 2048) >>> 12)`, rounded to the nearest | an ECO on the routed database of 1.0: patches in `eco/`, scripts in `flow/eco/` | `signoff/palmela_ofe_eco.toml` |
 | 1.2 | function of 1.1, SRAM and register clock gating, 74.3 mW in place of 100.2 | the flow of `flow/` anew on 1.1's sources with the patches of `gating/`, two stages of its own in `flow/gating/` | `signoff/palmela_ofe_gating.toml` |
+| 1.3 | RTL of 1.2 at 1,200 MHz (833.3 ps), for the 2,048 fps mode | the flow of `flow/` anew on 1.2's sources with the patch of `speed/` and the constraints of `constraints/speed/`, its clock tree stage in `flow/speed/` | `signoff/palmela_ofe_speed.toml` |
 
 Each release follows the one before, and nothing else of the block changed
-(see `doc/release_notes.rst`). `make signoff` builds and signs off all three.
+(see `doc/release_notes.rst`). `make signoff` builds all four, checks that the
+final DEF and netlist of 1.0, 1.1 and 1.2 are those released
+(`signoff/released.sha256`), and signs off all four.
 
 ## Targets and results of release 1.0
 
@@ -98,6 +101,31 @@ signoff/palmela_ofe_gating.toml --release` on that build with the record of
 | scan: 16 chains, shift, gates | pass | 16 chains traced and shifted, all 297 gates open on `test_mode`, every macro clocked from a gate | own checks |
 | SRAM clock gates | as specified | unit benches pass, three broken gates caught, no reliance on a held SRAM output | `make unit-macro-gate`, `unit-macro-gate-broken`, `unit-macro-hold` |
 
+## Results of release 1.3
+
+Figures come from run 19, the 1.3 layout (`runs/r16_speed_1v3.rst`), and
+run 20, `signoff run signoff/palmela_ofe_speed.toml --release` on commit
+ab6443a with that layout. Every bench run of 1.3 runs the core clock at
+830 ps, within 1% of 833.3 ps, because the locked bench's gyro run cannot
+reach all its phase bins at 833.3 ps; power is measured there too.
+
+| Target | Limit | Measured (run 19/20, release 1.3, ab6443a) | Source |
+|---|---|---|---|
+| core clock, SS, 5% OCV | 0.8333 ns (goal period_ns at most 0.8334) | +10.4 ps setup at SS (1.2's layout at 833.3 ps: -23.3, 79 endpoints failing) | sign-off `slack`, `goals` |
+| hold at FF, both modes | 0 | +1.0 ps at FF (1.2: +2.8) | sign-off `slack` |
+| power at the workload, TT, at 830 ps | at most 78.3 mW (goal; 80 mW with the macros' estimates at 830 ps) | 78.2 mW, 79.9 mW with the scaled estimates (1.2: 74.3 at 888.9 ps) | sign-off `power`, `goals`; `scripts/power_parts.py` |
+| frozen against 1.2: ports, pins, pin order, outline | unchanged | RELEASE_FROZEN | sign-off `frozen` |
+| equivalence with the synthesized netlist, RTL check | pass | pass (the 26 gate copies proved as enables) | sign-off `equiv`, `rtl` |
+| cycles per pixel, each level | 8 | 8.000 at L0, L1 and L2 | bench workload run |
+| workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level, at 830 ps | `make gatesim-final` on the 1.3 netlist |
+| stall path (Result 1) | no exception, setup met | +275.4 ps in, +105.7 ps out at SS at 833.3 ps, no exception reaches it | `make stall-report` on the 1.3 layout |
+| core clock skew, SRAM pins included | 80 ps | 62.1 ps SS, 40.2 ps FF (1.2: 75.8, 51.4; 160.1 before the gate copies) | `scripts/check_skew.tcl` |
+| SRAM clock pins | ahead of the flops | 12.0 to 42.0 ps ahead at SS, slew at most 29.4 ps | `scripts/macro_clocks.tcl` |
+| utilization, SLVT share | 51 to 57%, 28% | 54.9%, 13.5% of 68,653 cells (1.2: 54.8%, 7.1%) | own checks |
+| static IR drop per rail | 2% | RELEASE_IR | sign-off `ir` |
+| scan: 16 chains, shift, gates | pass | 16 chains traced and shifted, all gates and copies open on `test_mode`, every macro clocked from a gate | own checks |
+| hand-off views | written, Liberty within 2% of flat timing | 32 of 32 arcs at SS and FF | `make views` |
+
 ## Status
 
 Release 1.2 is **signed off**: on run 17, `signoff run
@@ -165,6 +193,7 @@ Open or thin:
 | `flow/` | layout stages (OpenROAD commands), settings by stage |
 | `eco/`, `flow/eco/` | release 1.1: patches to the 1.0 sources, make rules, and the ECO stages on the 1.0 database |
 | `gating/`, `flow/gating/` | release 1.2: patches to the 1.1 sources, make rules, and its floorplan and clock tree stages |
+| `speed/`, `flow/speed/`, `constraints/speed/` | release 1.3: the specification patch on the 1.2 sources, make rules, its clock tree stage and picture, its constraints at 833.3 ps |
 | `tools/` | how each EDA tool is called, the synthesis script, tool versions (see `tools/README.rst`) |
 | `scripts/` | own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items (`signoff/pending`) |
@@ -182,15 +211,21 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants),
 the flow from RTL through placement with its own checks of constraints,
 macros, supplies and floorplan, the equivalence of the placed netlist with
 the RTL, sign-off's early check on the placed layout, sign-off's design and
-bench checks of the release 1.1 and 1.2 sources, the unit tests of the SRAM
+bench checks of the release 1.1, 1.2 and 1.3 sources, the test of the
+released-layout check (`released-check-test`), the unit tests of the SRAM
 clock gates (`unit-macro-gate`, `unit-macro-gate-broken`, `unit-macro-hold`)
-and the formal check of mutant 108. `make signoff` rebuilds every stage of
-release 1.0 from a clean checkout to GDS, the release 1.1 ECO on it and the
-release 1.2 layout beside them, runs the three sign-off configurations side
-by side with the own checks of each layout, and prints a summary of each.
-Release 1.2's own checks add the SRAM clock report, the stall path, the
-workload on the final netlist and the formal check of its register gating
-against 1.1 (`make formal-gating`). `make views` writes the hand-off views of
-all three layouts (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and
-FF, timing reports), `make stall-report` and `make gatesim-final` give the
-two results of 1.0. How each tool is called is in `tools/README.rst`.
+and the formal checks of mutants 108 and 22 (`formal-slot-close`,
+`formal-row-level`). `make signoff` rebuilds every stage of release 1.0 from
+a clean checkout to GDS, the release 1.1 ECO on it and the 1.2 and 1.3
+layouts beside them, checks the final DEF and netlist of 1.0 to 1.2 against
+their released sha256, runs the four sign-off configurations two at a time
+(`SIGNOFF_JOBS`) with the own checks of each layout, records each step's
+peak memory, and prints a summary of each. Releases 1.2 and 1.3 add the SRAM
+clock report, the stall path and the workload on the final netlist, 1.2 the
+formal check of its register gating against 1.1 (`make formal-gating`) and
+1.3 that of mutant 22. `make views` writes the hand-off views of all four
+layouts (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and FF, timing
+reports), `make stall-report` and `make gatesim-final` give the two results
+of 1.0, and `make speed-own-checks`, `speed-timing` and `speed-picture` the
+own checks, the endpoint classes and the picture of 1.3. How each tool is
+called is in `tools/README.rst`.
