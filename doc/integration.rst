@@ -887,6 +887,6 @@ Power at the functional workload at TT, with the core clock at 830 ps, is
 1.5 mW given at 1.125 GHz (24.0 mW for the ten). At 830 ps those estimates
 are 3.21 and 1.61 mW, 25.7 mW for the ten, so the block draws about 79.9 mW,
 under the 80 mW of the specification. The static drop that sign-off reports
-counts the macros at 24.0 mW; with every macro current scaled to 830 ps the
-drop at any point grows by at most 7.1%, since it is linear in the currents
-(the bound is given with the release run in the run record).
+counts the macros at 24.0 mW and is 0.81% (5.64 mV) on the worse rail. With
+every macro current scaled to 830 ps the drop at any point grows by at most
+7.1%, since it is linear in the currents, so it stays at or under 0.86%.

@@ -21,7 +21,8 @@ no gated clock wire runs round it. Without the copies the skew at SS was
 160 ps against the 80 ps limit. Figures of the 1.3 layout (run 19): setup
 +10.4 ps at SS, hold +1.0 ps at FF, skew 62.1 ps at SS and 40.2 ps at FF,
 power 78.2 mW at TT on the workload at 830 ps, 13.5% SLVT cells, 54.9%
-utilization. See ``runs/r16_speed_1v3.rst``.
+utilization, static drop 0.81%. The release run (run 20) gave SIGNOFF PASS.
+See ``runs/r16_speed_1v3.rst``.
 
 Every bench run of 1.3 runs the core clock at 830 ps, since the locked
 bench's gyro run cannot reach all its phase bins at 833.3 ps (the

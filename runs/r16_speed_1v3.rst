@@ -383,3 +383,97 @@ So ``make signoff`` has again not completed for all releases in one run; it
 got through the layouts, the released check and the sign-off of 1.0 and 1.1.
 Two steps at a time need up to about 41 GiB by these peaks, which leaves the
 48 GiB machine nothing for other work.
+
+Run 20: the release run
+-----------------------
+
+``signoff run signoff/palmela_ofe_speed.toml --release`` ran on commit
+ab6443a with the run-19 layout and the record of that commit. It failed one
+check, ``crossings``: 1.2's configuration listed the core reset pin's paths
+into ordinary registers through the test-mode reset mux that synthesis had
+merged into their reset logic (scheme ``other``, functional mode), and in
+1.3's netlist the pin reaches only its synchronizer in that mode, so the entry
+matched nothing:
+
+.. code-block:: text
+
+    FAIL  crossings    7 of 8 items passed
+            fail other/rst_core_n: rst_core_n: matches no crossing that an earlier entry has not taken
+
+We took the entry out of 1.3's configuration (5676011), ``--only crossings``
+then passed 7 of 7, and we stopped the first run after its LVS to start the
+second at once. The second release run, on 5676011, took 42 minutes beside
+a clean ``make signoff``:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 14, survivor 19, survivor 22 (as on 1.2)
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 116 of the die's 580 windows; --seed draws others
+    PASS  goals        8 of 8 items passed
+    PASS  record       19 of 19 items passed
+    figures: ... power_mw=78.222 period_ns=0.8333 setup_slack_ns=0.010352 hold_slack_ns=0.001022 ...
+    SIGNOFF PASS palmela_ofe_speed: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report says ``release: true``. Setup at SS, TT and FF: +10.4, +139.2 and
++190.1 ps; hold +6.6, +5.9 and +1.0 ps, the same in both modes. The static
+drop is 0.81% (5.64 mV) on the worse rail with the macros at sign-off's
+24.0 mW. The drop is linear in the currents, and scaling every macro's
+current by 888.9/830 (3.21 and 1.61 mW a macro, 25.7 mW for the ten) raises
+the drop at any node by at most that factor, so with the estimates at 830 ps
+it is at most 0.86%, against the 2% limit.
+
+The clean ``make signoff`` of 5676011 rebuilt 1.3's layout byte for byte
+(routed DEF 61cf5818..., final netlist bf88661b...), so the release run's
+layout is the commit's. These two values join ``signoff/released.sha256``.
+
+DRC windows of the release run's default draw (``scripts/drc_windows.py``),
+0 violations in 116 of the 580 windows; each digit counts the runs that
+checked the window, row 19 at the top:
+
+.. code-block:: text
+
+  19 ........1...............1....
+  18 ....1....1.........11.....1..
+  17 ....1...1..........1.........
+  16 ....1....1.........11...1....
+  15 .1......1..........1.........
+  14 .........1.........1....1....
+  13 ....1....1.........1.........
+  12 ....1..............1.........
+  11 ........1..........11..11....
+  10 111.11...1..11.11..111...111.
+   9 .1...111111....1...11.1..11..
+   8 .....1.......111...........11
+   7 ............11.11..........1.
+   6 ...111......1.1.1.....11...1.
+   5 .1..11........1.1......1.....
+   4 ...111.....1..1.1..........11
+   3 ..11..........11.......1.....
+   2 ..11.........1..1......1....1
+   1 ...111.......11..............
+   0 ..11.1..........1......1...1.
+
+464 windows of the 1.3 layout were not checked by the deck, and no further
+seeds were drawn.
+
+CI (``.ci/run``) on a clean clone of ab6443a with an empty HOME: 13 passed,
+0 failed, in 16 minutes 54 seconds (21 minutes on 5187b0a).
+
+The own checks on the run-19 layout, on its own extraction where sign-off's
+is not needed: skew 62.1 ps SS and 40.2 ps FF, SLVT 13.5%, floorplan and
+utilization 50 of 50, scan trace 22 of 22 (every gate and copy takes its test
+enable from ``test_mode``, every macro clocked from a gate), scan shift of
+16 chains, four-state check, macro clocks at SS, TT and FF, the stall path
+report (+275.4 ps into ``stall_q``, +105.7 ps out of it, no exception on it),
+the workload on the final netlist (BENCH PASS, 98,852 cycles, 8.000 cycles a
+pixel at each level, at 830 ps) and ``formal-row-level``. The views of the
+1.3 layout (``make speed-views``) passed the Liberty check at SS and FF,
+32 of 32 arcs.

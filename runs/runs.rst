@@ -284,3 +284,16 @@ record of run 8.
      - 2,080
      - 54.9%
      - r16_speed_1v3.rst
+   * - 20
+     - release 1.3: ``signoff run --release`` on 5676011 with the run-19
+       layout, SIGNOFF PASS (the first, on ab6443a, failed crossings only)
+     - +10.4
+     - 0
+     - +1.0 (FF)
+     - 355
+     - 0
+     - 12,008
+     - 74,598
+     - 2,080
+     - 54.9%
+     - r16_speed_1v3.rst

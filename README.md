@@ -105,16 +105,17 @@ signoff/palmela_ofe_gating.toml --release` on that build with the record of
 
 Figures come from run 19, the 1.3 layout (`runs/r16_speed_1v3.rst`), and
 run 20, `signoff run signoff/palmela_ofe_speed.toml --release` on commit
-ab6443a with that layout. Every bench run of 1.3 runs the core clock at
+5676011 with that layout, which gave SIGNOFF PASS (30 passed, release true).
+A clean `make signoff` of 5676011 rebuilt the same layout byte for byte. Every bench run of 1.3 runs the core clock at
 830 ps, within 1% of 833.3 ps, because the locked bench's gyro run cannot
 reach all its phase bins at 833.3 ps; power is measured there too.
 
-| Target | Limit | Measured (run 19/20, release 1.3, ab6443a) | Source |
+| Target | Limit | Measured (runs 19 and 20, release 1.3, 5676011) | Source |
 |---|---|---|---|
 | core clock, SS, 5% OCV | 0.8333 ns (goal period_ns at most 0.8334) | +10.4 ps setup at SS (1.2's layout at 833.3 ps: -23.3, 79 endpoints failing) | sign-off `slack`, `goals` |
-| hold at FF, both modes | 0 | +1.0 ps at FF (1.2: +2.8) | sign-off `slack` |
+| hold at SS, TT and FF, both modes | 0 | +1.0 ps at FF, +5.9 TT, +6.6 SS (1.2: +2.8 at FF) | sign-off `slack` |
 | power at the workload, TT, at 830 ps | at most 78.3 mW (goal; 80 mW with the macros' estimates at 830 ps) | 78.2 mW, 79.9 mW with the scaled estimates (1.2: 74.3 at 888.9 ps) | sign-off `power`, `goals`; `scripts/power_parts.py` |
-| frozen against 1.2: ports, pins, pin order, outline | unchanged | RELEASE_FROZEN | sign-off `frozen` |
+| frozen against 1.2: ports, pins, pin order, outline | unchanged | unchanged | sign-off `frozen` |
 | equivalence with the synthesized netlist, RTL check | pass | pass (the 26 gate copies proved as enables) | sign-off `equiv`, `rtl` |
 | cycles per pixel, each level | 8 | 8.000 at L0, L1 and L2 | bench workload run |
 | workload on the final netlist (Result 2) | bit-exact, 8 cycles a pixel | BENCH PASS, 8.000 at each level, at 830 ps | `make gatesim-final` on the 1.3 netlist |
@@ -122,25 +123,31 @@ reach all its phase bins at 833.3 ps; power is measured there too.
 | core clock skew, SRAM pins included | 80 ps | 62.1 ps SS, 40.2 ps FF (1.2: 75.8, 51.4; 160.1 before the gate copies) | `scripts/check_skew.tcl` |
 | SRAM clock pins | ahead of the flops | 12.0 to 42.0 ps ahead at SS, slew at most 29.4 ps | `scripts/macro_clocks.tcl` |
 | utilization, SLVT share | 51 to 57%, 28% | 54.9%, 13.5% of 68,653 cells (1.2: 54.8%, 7.1%) | own checks |
-| static IR drop per rail | 2% | RELEASE_IR | sign-off `ir` |
+| static IR drop per rail | 2% | 0.81% (5.64 mV) on the worse rail; at most 0.86% with the macros' estimates at 830 ps (linear bound) | sign-off `ir`; run record |
 | scan: 16 chains, shift, gates | pass | 16 chains traced and shifted, all gates and copies open on `test_mode`, every macro clocked from a gate | own checks |
-| hand-off views | written, Liberty within 2% of flat timing | 32 of 32 arcs at SS and FF | `make views` |
+| hand-off views | written, Liberty within 2% of flat timing | 32 of 32 arcs at SS and FF | `make speed-views` (part of `make views`) |
+| mutant survivors | better tests or proofs | 14, 19 and 22 as on 1.2; 22 proved unable to reach a port | sign-off `mutants`, `make formal-row-level` |
+| DRC | clean | 0 violations in the 116 windows of the default draw, 464 unchecked | sign-off `drc`, `scripts/drc_windows.py` |
 
 ## Status
 
-Release 1.2 is **signed off**: on run 17, `signoff run
-signoff/palmela_ofe_gating.toml --release` gave SIGNOFF PASS (30 passed,
-release true) on the clean checkout of 9b4b00a with the record of 5187b0a,
-after a first release run had failed only `record` for want of a row in
-`runs/signoff.csv`. `make signoff` on that checkout rebuilt all three layouts
-byte for byte and every own check of all three passed, but it exited 2: 1.0's
-GDS was missing from the target (fixed in 18b213d) and two sign-off runs were
-stopped by the out-of-memory killer beside the other runs on the machine
-(`SIGNOFF_JOBS`, b928e03). The reruns of 1.0 and 1.1 were stopped in their DRC
-to free the machine, so the three-release `make signoff` has not yet
-completed in one run. Releases 1.0 (run 11, cf0f57c) and 1.1 (run 13,
-08d6dfb) stay signed off. `signoff/pending` is empty. See
-`runs/r15_gating_1v2.rst` and `doc/release_notes.rst`.
+Release 1.3 is **signed off**: on run 20, `signoff run
+signoff/palmela_ofe_speed.toml --release` gave SIGNOFF PASS (30 passed,
+release true) on commit 5676011, after a first release run had failed only
+`crossings` on an entry that 1.3's netlist no longer matches (taken out in
+5676011). Every own check of 1.3 passed on its layout, and CI passed on a clean
+clone of ab6443a (13 of 13, 17 minutes). Releases 1.0 (run 11), 1.1 (run 13)
+and 1.2 (run 17) stay signed off. `signoff/pending` is empty.
+
+`make signoff` for all four releases has not completed in one run. On a clean
+clone of 64f4805 it rebuilt every layout, found 1.0, 1.1 and 1.2 byte for byte
+as released, and gave SIGNOFF PASS with every own check for 1.0 and 1.1; 1.2's
+run of the command was then stopped by the out-of-memory killer, because we
+ran 1.3's sign-off beside it, and we stopped the run. A second clean run, of
+5676011, rebuilt every layout (1.3's byte for byte as released) and passed the
+released check; it was still running when this commit was made (see the run
+record for how far it got). See `runs/r16_speed_1v3.rst` and
+`doc/release_notes.rst`.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
@@ -150,15 +157,18 @@ which now fails on any verdict but PASS and on any own check that fails.
 
 Open or thin:
 
-- Global routing ends with 30 tracks of overflow in 1.0 and 1.1 and 96 in
-  1.2, one track at each gcell edge, with free tracks beside each. In 1.0 they
+- Global routing ends with 30 tracks of overflow in 1.0 and 1.1, 96 in 1.2
+  and 355 in 1.3, one track at each gcell edge, with free tracks beside each;
+  in 1.2 and 1.3 most lie at the mouth of `u_ring_mem[5]`'s pin edge, where
+  ring word 5's capture registers moved (`runs/r16_speed_1v3.rst`). In 1.0 they
   lie on the pin columns of three ring macros and at the keep-out's
   south corners. Three attempts (channel blockages, the keep-out moved north,
   strips in front of the macro pins) took it from 2,415 to 30, and a fourth
   (blockages in the keep-out's side channels) made it worse (190). Detailed
   routing ends clean. See `runs/r08_closure.rst`.
 - Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps, in 1.0 and 1.1;
-  in 1.2, 2.8 ps and 4.2 ps.
+  in 1.2, 2.8 ps and 4.2 ps; in 1.3, 1.0 ps and 17.9 ps. Power in 1.3 is
+  0.08 mW under its goal.
   The layout tool's extraction reads hold 4.1 ps better than sign-off's, which
   the post-route hold margin of 5 ps covers. Setup at SS has 5.7 ps in 1.1
   against 8.4 in 1.0, on the same input path.
@@ -173,8 +183,10 @@ Open or thin:
   reached every window of any layout (`runs/r14_drc_windows.rst`; 253 of 580
   on 1.2, all eight windows of the SRAM gates among them, in
   `runs/r15_gating_1v2.rst`).
-- In 1.2, sign-off's mutant draw leaves three survivors (14, 19, 22), each
-  listed with its reason in `tb/README.rst`; the wrapper bench catches 19.
+- In 1.2 and 1.3, sign-off's mutant draw leaves three survivors (14, 19,
+  22), each listed with its reason in `tb/README.rst`; the wrapper bench
+  catches 19, and `make formal-row-level` proves that 22 cannot reach a port
+  (the step from its two miters to the chip is an argument).
   The enable logic of the new clock gates is not observed by scan test, since
   every gate is open in test mode (integration notes, Release 1.2). The
   router reports no violation on either whole layout.
