@@ -477,3 +477,32 @@ the workload on the final netlist (BENCH PASS, 98,852 cycles, 8.000 cycles a
 pixel at each level, at 830 ps) and ``formal-row-level``. The views of the
 1.3 layout (``make speed-views``) passed the Liberty check at SS and FF,
 32 of 32 arcs.
+
+The second ``make signoff`` of four releases
+--------------------------------------------
+
+``make signoff THREADS=8`` ran again on a clean clone of 5676011, the
+release-run commit, with an empty build folder and an empty HOME, from 09:07,
+beside the 1.3 release run and two CI runs. It rebuilt the four layouts by
+09:44 (1.3's routed DEF and final netlist byte for byte those of run 19), and
+the released check passed 6 of 6 files. The sign-off steps then ran two at a
+time:
+
+.. code-block:: text
+
+    release 1.0  09:44 to 10:50  SIGNOFF PASS (29 passed), 8 of 8 own steps passed, peak 18.4 GiB
+    release 1.1  09:44 to 10:49  SIGNOFF PASS (30 passed), 7 of 7 own steps passed, peak 18.4 GiB
+    release 1.2  from 10:50      22 checks passed and none failed by 11:30 (mutants, DRC, goals
+                                 and record still to run, then ten own checks with the
+                                 37-minute formal-gating)
+    release 1.3  from 10:50      26 checks passed and none failed by 11:30 (mutants, DRC, goals
+                                 and record still to run, then ten own checks)
+
+The session ended before 1.2 and 1.3 finished, so the four-release
+``make signoff`` has still not completed in one run: by the pace above it
+needs about 3 h 20 min on this machine with other work beside it. 1.2 and
+1.3 each passed every check of the command in their own release runs (runs
+17 and 20), and their own checks passed on the same layouts.
+
+CI (``.ci/run``) on a clean clone of 3091882 with an empty HOME: 13 passed,
+0 failed, in 22 minutes 13 seconds beside this run.

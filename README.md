@@ -135,8 +135,9 @@ Release 1.3 is **signed off**: on run 20, `signoff run
 signoff/palmela_ofe_speed.toml --release` gave SIGNOFF PASS (30 passed,
 release true) on commit 5676011, after a first release run had failed only
 `crossings` on an entry that 1.3's netlist no longer matches (taken out in
-5676011). Every own check of 1.3 passed on its layout, and CI passed on a clean
-clone of ab6443a (13 of 13, 17 minutes). Releases 1.0 (run 11), 1.1 (run 13)
+5676011). Every own check of 1.3 passed on its layout, and CI passed on clean
+clones of ab6443a (13 of 13, 17 minutes) and 3091882 (13 of 13, 22 minutes
+beside a sign-off run). Releases 1.0 (run 11), 1.1 (run 13)
 and 1.2 (run 17) stay signed off. `signoff/pending` is empty.
 
 `make signoff` for all four releases has not completed in one run. On a clean
@@ -144,9 +145,10 @@ clone of 64f4805 it rebuilt every layout, found 1.0, 1.1 and 1.2 byte for byte
 as released, and gave SIGNOFF PASS with every own check for 1.0 and 1.1; 1.2's
 run of the command was then stopped by the out-of-memory killer, because we
 ran 1.3's sign-off beside it, and we stopped the run. A second clean run, of
-5676011, rebuilt every layout (1.3's byte for byte as released) and passed the
-released check; it was still running when this commit was made (see the run
-record for how far it got). See `runs/r16_speed_1v3.rst` and
+5676011, rebuilt every layout (1.3's byte for byte as released), passed the
+released check and gave SIGNOFF PASS with every own check for 1.0 and 1.1;
+when the session ended, 1.2 had passed 22 checks and 1.3 26, none failing,
+with mutants, DRC and the own checks still to run (`runs/r16_speed_1v3.rst`). See `runs/r16_speed_1v3.rst` and
 `doc/release_notes.rst`.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
