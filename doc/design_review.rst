@@ -368,3 +368,87 @@ again on the first 1.2 layout.
      - The Timing plan and Memories sections of the specification are
        updated. Sign-off times the enable of every gate.
      - sign-off ``slack``, the stall path report on the 1.2 layout
+
+Release 1.4 spare cells
+-----------------------
+
+These cases came from a review of the spare-cell plan of release 1.4 (groups
+of spare cells added to release 1.3's routed database) before the layout
+stage was written. The figures were taken on release 1.3's final layout and
+its Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A group of simple gates alone cannot make the fixes that the design
+       needs most. A counter or adder bit needs a sum, a compare needs an
+       XOR and an AOI or OAI term, a selection needs a mux, which the kit
+       lacks, and a changed short path needs a hold cell.
+     - high
+     - The mix follows release 1.3's most used functions, with a full adder,
+       XOR and XNOR, the four AOI and OAI shapes, an AO22 with an inverter
+       for selection, two of the kit's hold cells, a scan flop and both
+       ties.
+     - specification of the 1.4 copy, Spare cells; ``make check-spares``
+       (count of each type)
+   * - S2
+     - Spares of regular Vt (the usual choice for low leakage) cannot stand
+       in 1.3's paths. The flow bars every regular-Vt cell and every
+       fractional drive, and at SS a regular-Vt NAND2 at 5.8 fF is about
+       15 ps slower than the low-Vt one, against 10.4 ps of setup margin.
+     - high
+     - Every spare is low Vt at a drive that the flow allows. A group leaks
+       about 28 nW at TT, 2.2 uW for all 79.
+     - power in the 1.4 run record; ``make check-spares``
+   * - S3
+     - A plain 18 um grid puts five to seven groups into the three channels
+       round the keep-out, which the floorplan keeps free with soft
+       blockages since filling them once gave about 1,700 tracks of global
+       routing overflow. Two would land in the mouth above
+       ``u_ring_mem[5]``, which holds 168 of release 1.3's 355 overflow
+       tracks. The detailed placer does not read soft blockages.
+     - high
+     - Group centres keep 1 um from every macro halo, pin-edge strip, the
+       keep-out and every placement blockage, hard or soft, read from the
+       database, and a centre that falls on one moves to the nearest free
+       point, which for a channel is its end.
+     - ``make check-spares`` (no spare in a halo, strip or blockage);
+       global routing overflow in the 1.4 run record
+   * - S4
+     - A spare flop on a leaf of the core clock draws about 1 uW at 830 ps
+       for its clock pin alone, about 2 uW with its branch, so 60 to 80 of
+       them take 110 to 150 uW against the 78 uW between release 1.3's
+       78.222 mW and the goal. They would also load leaves where hold at FF
+       has 1.0 ps.
+     - high
+     - The flop's clock pin is tied low like its other inputs. A fix that
+       uses it hangs it on a leaf then, and is timed with it.
+     - sign-off ``power`` and ``clocks``; ``make check-spares`` (clock pin
+       tied)
+   * - S5
+     - An open spare input floats, and a spare that a later repair or scan
+       stitching picks up is no longer spare. Spares also need names that a
+       change can find.
+     - medium
+     - Every input goes to one of the group's two tie nets, outputs stay
+       open, spares and tie nets are ``dont_touch``, the scan flop's scan-in
+       and scan-enable are tied, and every name starts with ``spare_`` and
+       names its group.
+     - ``make check-spares``, the scan trace with the spares listed
+   * - S6
+     - Hold at FF has 1.0 ps on release 1.3, and the layout tool's extraction
+       reads hold at FF about 4 ps better than sign-off's. The new tie nets
+       and any neighbour that the router moves change a few wires.
+     - medium
+     - The stage locks every cell of 1.3 and routes only what it must. The
+       1.4 layout is timed on sign-off's parasitics at SS, TT and FF in both
+       modes before the release run, and a miss is mended at its cause on
+       the routed database.
+     - sign-off ``slack``; the views' timing reports at TT
