@@ -256,7 +256,7 @@ include tests/formal/row_level.mk
 # its netlist, the early sign-off and the floorplan. Each step's verdict is
 # counted, and the last line says how many passed.
 SIGNOFF_CONFIG := signoff/palmela_ofe.toml
-CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close formal-row-level
+CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close formal-row-level spare-check-test spare-spec
 CI_LOG := $(BUILD)/ci
 
 ci-signoff-function:
@@ -285,11 +285,11 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off: every stage from a clean checkout to GDS of release 1.0,
-# the release 1.1 ECO on it, release 1.2 and release 1.3, then the check that
-# the rebuilt final DEF and netlist of 1.0, 1.1 and 1.2 are those released
-# (signoff/released.sha256), then each configuration's run of the command
-# and the project's own checks of targets that it does not measure, on all
-# four layouts. The sign-off steps go side by side, SIGNOFF_JOBS at a time at
+# the release 1.1 ECO on it, release 1.2, release 1.3 and the spare cells of
+# release 1.4 on 1.3, then the check that the rebuilt final DEF and netlist of
+# the releases before are those released (signoff/released.sha256), then each
+# configuration's run of the command and the project's own checks of targets
+# that it does not measure, on all five layouts. The sign-off steps go side by side, SIGNOFF_JOBS at a time at
 # SIGNOFF_THREADS each, with their output in $(BUILD)/signoff_logs, and
 # scripts/memory_peak.py records the peak memory of each step (the command,
 # its tools and the own checks) beside its log. A run of the command holds up
@@ -299,9 +299,9 @@ SIGNOFF_THREADS ?= 5
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 RELEASED := signoff/released.sha256
-RELEASE_STEPS := signoff-steps eco-signoff-steps gating-signoff-steps speed-signoff-steps
+RELEASE_STEPS := signoff-steps eco-signoff-steps gating-signoff-steps speed-signoff-steps spare-signoff-steps
 signoff:
-	$(MAKE) --no-print-directory -j2 gds eco-gds gating-gds speed-gds
+	$(MAKE) --no-print-directory -j2 gds eco-gds gating-gds speed-gds spare-gds
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@python3 scripts/check_released.py --build $(BUILD) $(RELEASED) 2>&1 | tee $(SIGNOFF_LOGS)/released.log; \
 	  echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/released.status
@@ -318,6 +318,7 @@ signoff:
 	echo "release 1.1 ECO: $$(tail -1 $(BUILD)/eco/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
 	echo "release 1.2: $$(tail -1 $(GATING_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
 	echo "release 1.3: $$(tail -1 $(SPEED_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
+	echo "release 1.4: $$(tail -1 $(SPARE_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
 	for step in $(RELEASE_STEPS); do echo "$$step: $$(head -1 $(SIGNOFF_LOGS)/$$step.memory 2>/dev/null || echo no memory figure)"; done; \
 	exit $$status
 
@@ -393,3 +394,5 @@ stall-report:
 include eco/layout.mk
 include gating/layout.mk
 include speed/layout.mk
+include spare/layout.mk
+include spare/checks.mk

@@ -587,7 +587,7 @@ def floorplan_checks(report, design, masters, settings, netlist):
 
 
 
-def scan_checks(report, netlist, settings, gated_macros=False):
+def scan_checks(report, netlist, settings, gated_macros=False, spare_prefix=None):
     design = netlist.design
     chain_count = int(settings["scan_chains"])
     fabric = int(settings["scan_fabric_chains"])
@@ -619,7 +619,11 @@ def scan_checks(report, netlist, settings, gated_macros=False):
         report.add(f"scan chain lengths {domain}", max(counts) - min(counts) <= 1 and min(counts) > 0,
                    f"{len(counts)} chain{'s' if len(counts) > 1 else ''} of {spread} flops")
 
-    scan_flops = {name for name, comp in design["components"].items() if is_scan_flop(comp["master"])}
+    spares = set()
+    if spare_prefix is not None:
+        spares = {name for name, comp in design["components"].items()
+                  if is_flop(comp["master"]) and name.startswith(spare_prefix)}
+    scan_flops = {name for name, comp in design["components"].items() if is_scan_flop(comp["master"])} - spares
     placements = {}
     for index, chain in enumerate(chains):
         for flop in chain["flops"]:
@@ -631,7 +635,17 @@ def scan_checks(report, netlist, settings, gated_macros=False):
                + (f"; {len(missing)} on none, such as {missing[0]}" if missing else "")
                + (f"; {len(twice)} on two chains, such as {twice[0]}" if twice else ""))
 
-    plain = [n for n, c in design["components"].items() if c["master"].startswith("DFF")]
+    # Spare flops have their inputs tied off and stay out of the stitch.
+    if spare_prefix is not None:
+        chained = sorted(spares & set(placements))
+        report.add("spare flops on no chain", bool(spares) and not chained,
+                   f"{len(spares)} flops named {spare_prefix}*, {len(chained)} on a chain"
+                   + (f", such as {chained[0]} on chain {placements[chained[0]][0]}" if chained else ""))
+        names = sorted(spares)
+        for start in range(0, len(names), 6):
+            report.note("  " + " ".join(names[start:start + 6]))
+
+    plain = [n for n, c in design["components"].items() if c["master"].startswith("DFF") and n not in spares]
     wanted = 2 * len(words(settings["reset_ports"]))
     report.add("unscanned flops", len(plain) == wanted, f"{len(plain)} plain flops, wants the {wanted} of the reset synchronizers")
 
@@ -668,6 +682,7 @@ def main():
     parser.add_argument("--only", choices=("floorplan", "scan"), help="run one group of checks")
     parser.add_argument("--before-scan", action="store_true", help="the DEF predates the scan stitch")
     parser.add_argument("--gated-macros", action="store_true", help="each macro's clock comes from its own clock gate")
+    parser.add_argument("--spare-prefix", help="flops named with this prefix are spares: listed, on no chain and not missed")
     args = parser.parse_args()
 
     settings = load_settings(args.settings)
@@ -692,7 +707,7 @@ def main():
         if args.before_scan:
             report.add("scan chains", None, "not run: the DEF predates the stitch (--before-scan)")
         else:
-            scan_checks(report, netlist, settings, args.gated_macros)
+            scan_checks(report, netlist, settings, args.gated_macros, args.spare_prefix)
 
     report.show()
     failed, skipped = report.failed(), report.skipped()
