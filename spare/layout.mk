@@ -106,3 +106,16 @@ $(SPARE_PNR)/layout_1v4.png: $(SPARE_PNR)/8_finish.def flow/spare/picture.tcl
 	  || { tail -20 $(SPARE_PNR)/logs/picture_1v4.log; exit 1; }
 spare-picture: $(SPARE_PNR)/layout_1v4.png
 .PHONY: spare-picture
+
+# Global routing overflow of release 1.3's and release 1.4's routed databases
+# before fill, both routed afresh with stage 6's settings, in all and in the
+# window at the mouth of u_ring_mem[5] (x 160 to 200 um, y 60 to 120 um)
+SPARE_CONGESTION_WINDOW := 160 60 200 120
+spare-congestion: $(SPARE_PNR)/7_spare.odb
+	@for layout in 1v3:$(SPARE_START).odb 1v4:$(SPARE_PNR)/7_spare.odb; do \
+	  tag=$${layout%%:*}; report=$(SPARE_PNR)/congestion_$$tag.rpt; \
+	  CONGESTION_ODB=$${layout#*:} CONGESTION_REPORT=$$report $(SPARE_ENV) $(PNR) flow/spare/congestion.tcl \
+	    > $(SPARE_PNR)/logs/congestion_$$tag.log 2>&1 || { tail -20 $(SPARE_PNR)/logs/congestion_$$tag.log; exit 1; }; \
+	  python3 scripts/overflow_window.py $$report --window $(SPARE_CONGESTION_WINDOW) --label $$tag || exit 1; \
+	done
+.PHONY: spare-congestion
