@@ -50,6 +50,23 @@ palmela_ofe_gating,setup_slack_ns,0.031255
 palmela_ofe_gating,synth_cells,56601
 palmela_ofe_gating,timed_endpoints,73821
 palmela_ofe_gating,wire_length_um,844196
+palmela_ofe_spare,bench_cycles_per_pixel,8
+palmela_ofe_spare,bench_cycles_per_pixel_l0,8
+palmela_ofe_spare,bench_cycles_per_pixel_l1,8
+palmela_ofe_spare,bench_cycles_per_pixel_l2,8
+palmela_ofe_spare,cell_area_um2,12033.2
+palmela_ofe_spare,core_area_um2,54442
+palmela_ofe_spare,die_area_um2,55475.9
+palmela_ofe_spare,excepted_endpoints,213
+palmela_ofe_spare,exceptions,18
+palmela_ofe_spare,hold_slack_ns,0.001025
+palmela_ofe_spare,max_delays_ns,18.7499
+palmela_ofe_spare,period_ns,0.8333
+palmela_ofe_spare,power_mw,78.2283
+palmela_ofe_spare,setup_slack_ns,0.010349
+palmela_ofe_spare,synth_cells,56934
+palmela_ofe_spare,timed_endpoints,73872
+palmela_ofe_spare,wire_length_um,887011
 palmela_ofe_speed,bench_cycles_per_pixel,8
 palmela_ofe_speed,bench_cycles_per_pixel_l0,8
 palmela_ofe_speed,bench_cycles_per_pixel_l1,8
