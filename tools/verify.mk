@@ -52,13 +52,14 @@ SCAN_NETLIST ?= $(PNR_DIR)/$(SCAN_STAGE).v
 SCAN_DIR := $(BUILD)/scan
 SCAN_SEED ?= 1
 SCAN_TABLE ?=
+SCAN_CHAIN_OPTIONS ?=
 SCAN_SETTINGS = $(shell printf 'source flow/settings.tcl\nputs "$$scan_chains $$scan_clock_ports"\n' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
 scan-sim: $(SCAN_NETLIST)
 	@test -n "$(SCAN_SETTINGS)" || { echo "cannot read scan_chains and scan_clock_ports from flow/settings.tcl"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	$(if $(SCAN_TABLE),,python3 scripts/scan_chains.py $(SCAN_NETLIST) --chains $(firstword $(SCAN_SETTINGS)) \
-	  --clocks $(wordlist 2,$(words $(SCAN_SETTINGS)),$(SCAN_SETTINGS)) --out $(SCAN_DIR)/chains.txt)
+	  --clocks $(wordlist 2,$(words $(SCAN_SETTINGS)),$(SCAN_SETTINGS)) --out $(SCAN_DIR)/chains.txt $(SCAN_CHAIN_OPTIONS))
 	python3 scripts/cell_wrappers.py --models $(CELL_MODELS) --out $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	@$(GATE_SIM) tests/scan/scan_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(KIT_MODELS) $(SRAM_MODELS) --top scan_tb \
 	  +chains=$(or $(SCAN_TABLE),$(SCAN_DIR)/chains.txt) +seed=$(SCAN_SEED) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
