@@ -114,6 +114,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports, numbered in this order in the chain table")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", help="scan flops named with this prefix are spares, on no chain")
     args = parser.parse_args()
 
     cells, drivers = read_netlist(args.netlist)
@@ -136,6 +137,14 @@ def main():
         print(f"chain {index}: {len(flops)} flops on {clock}, {'inverting' if inverted else 'not inverting'}")
 
     left = scan_flops - chained
+    if args.spare_prefix is not None:
+        spares = {name for name in scan_flops if name.startswith(args.spare_prefix)}
+        if not spares:
+            sys.exit(f"no scan flop is named {args.spare_prefix}*")
+        if spares & chained:
+            sys.exit(f"{len(spares & chained)} spare flops are on a chain, such as {sorted(spares & chained)[0]}")
+        print(f"{len(spares)} spare flops named {args.spare_prefix}* on no chain")
+        left -= spares
     if left:
         sys.exit(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")
     print(f"{len(chained)} scan flops in {args.chains} chains")

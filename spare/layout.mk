@@ -22,6 +22,11 @@ MACRO_HALO = $(shell printf 'source flow/settings.tcl\nputs $$macro_halo\n' | PL
 spare-start: $(SPEED_SRC)/design.json $(PNR_DIR)/1_floorplan.odb
 	$(SPEED_MAKE) eco
 
+# The layout rules stay out of the make that runs the own checks inside
+# release 1.3's build (SPARE_RULES=0), where SPARE_START would name a folder
+# of that build, so that a check never starts a layout stage.
+ifneq ($(SPARE_RULES),0)
+
 # Group centres and cells, from release 1.3's routed DEF
 $(eval $(call hashed,spare_plan,scripts/spare_plan.py $(SPARE_PLAN) $(SPARE_START).def,$(SPARE_START).def))
 $(SPARE_PNR)/spare_plan.tcl: $(STAMPS)/spare_plan.sha256
@@ -61,6 +66,8 @@ $(SPARE_PNR)/$(TOP).gds: $(STAMPS)/spare_gds.sha256 | $(SPARE_PNR)/8_finish.odb
 spare-gds: speed-gds spare-layout
 	$(MAKE) --no-print-directory $(SPARE_PNR)/$(TOP).gds
 
+endif
+
 spare-views: spare-gds
 	$(SPEED_MAKE) views VIEW_LAYOUT=$(SPARE_PNR)
 
@@ -68,8 +75,8 @@ spare-views: spare-gds
 # with the spare flops listed by the scan trace, and the spare check and the
 # inventory on top
 SPARE_CHECKS := $(LAYOUT_CHECKS) macro-clocks stall-report gatesim-final formal-row-level check-spares check-spare-inventory
-SPARE_CHECK_VARS = SPARE_DIR=$(SPARE_DIR) SPARE_PNR=$(SPARE_PNR) FORMAL_DIR=$(SPARE_DIR)/formal OWN_LAYOUT=$(SPARE_PNR)/8_finish.def OWN_LOGS=$(SPARE_PNR)/logs \
-  SCAN_TRACE_OPTIONS="--gated-macros --spare-prefix spare_" SCAN_DIR=$(SPARE_DIR)/scan XCHECK_DIR=$(SPARE_DIR)/xcheck \
+SPARE_CHECK_VARS = SPARE_RULES=0 SPARE_DIR=$(SPARE_DIR) SPARE_PNR=$(SPARE_PNR) FORMAL_DIR=$(SPARE_DIR)/formal OWN_LAYOUT=$(SPARE_PNR)/8_finish.def OWN_LOGS=$(SPARE_PNR)/logs \
+  SCAN_TRACE_OPTIONS="--gated-macros --spare-prefix spare_" SCAN_CHAIN_OPTIONS="--spare-prefix spare_" SCAN_DIR=$(SPARE_DIR)/scan XCHECK_DIR=$(SPARE_DIR)/xcheck \
   STALL_LAYOUT=$(SPARE_PNR)/8_finish.odb STALL_SPEF=$(BUILD)/signoff/palmela_ofe_spare/parasitics/SS.spef \
   STALL_REPORT=$(SPARE_PNR)/stall_report.txt STALL_SDC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc \
   STALL_SHIFT_SDC=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc GATESIM_FINAL_NETLIST=$(SPARE_PNR)/8_finish.v \
