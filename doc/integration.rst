@@ -890,3 +890,56 @@ under the 80 mW of the specification. The static drop that sign-off reports
 counts the macros at 24.0 mW and is 0.81% (5.64 mV) on the worse rail. With
 every macro current scaled to 830 ps the drop at any point grows by at most
 7.1%, since it is linear in the currents, so it stays at or under 0.86%.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells: the same function, ports, pins,
+outline, placement, clock tree and timing, with 79 groups of 22 spare cells
+in sites that 1.3 filled. Take the views again from the 1.4 layout
+(``make spare-views`` writes them to ``build/spare/pnr/views``); its timing
+differs from 1.3's by a fraction of a picosecond. The groups, their mix and
+their places are given in the specification of the 1.4 copy (Spare cells).
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+``spare/inventory.tsv`` lists every spare and tie cell with its cell, origin,
+orientation and tie net. ``scripts/spare_inventory.py`` writes it from the
+final DEF, and ``make signoff`` writes it again and compares. A group is
+``spare_gCC_RR``, from the grid column and row of its centre, so the group
+nearest a register can be found from the inventory alone.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix of the function is made on the 1.4 routed database and changes wires
+and vias only, so every cell keeps its place and the base layers stay those
+of 1.4. Such a change proceeds as follows:
+
+1. Pick the spares in the groups nearest the logic that changes. The 2:1
+   selection is the ``AO22x1`` with the group's ``INVx1`` on the select, and
+   ``HB1xp67`` or ``HB3xp67`` mend hold on a path that the change shortens.
+2. Clear ``dont_touch`` on each spare that is used, and on the tie nets that
+   its pins leave (the database refuses a connection to a ``dont_touch``
+   cell), then take the used inputs off the tie net and connect inputs and
+   outputs to the functional nets. Unused inputs stay tied.
+3. Route as the release 1.1 ECO did: ``global_route -start_incremental``,
+   the edits, ``odb::dbWire_destroy`` on every net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``. The fill stays.
+4. Sign off with a configuration that freezes ``base_layers``, ``placement``
+   and the abstract against the 1.4 final DEF.
+
+The spare flop (``SDFHx1``) has only an inverted output, and its clock, data,
+scan-in and scan-enable pins are tied low. A change that uses it connects its
+clock to the leaf net of the right clock gate nearest to it and times that
+leaf again, since hold at FF has about 1 ps in 1.3 and 1.4. Left out of the scan
+chains, it is not tested by scan, which the change must list. Putting it into
+a chain changes that chain's length and order in the tester's patterns.
+
+Test
+~~~~
+
+The spares are in no scan chain and their outputs drive nothing, so scan test
+neither covers nor needs them. Their inputs are constant, so they draw
+leakage alone, about 2.2 uW at TT for all groups.
