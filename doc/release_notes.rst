@@ -1,6 +1,58 @@
 Palmela-OFE release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells, so that a later fix of the
+function can be made in the metal masks alone. The RTL, constraints, clocks,
+outline, pins, placement and clock tree are those of 1.3, and so is every
+target. The spare stage adds 79 groups of 22 cells (20 low-Vt spares, a
+tie-high and a tie-low cell) to 1.3's routed database after its post-route
+repair, with every 1.3 cell locked, ties every spare input, clock pin of the
+spare flop included, routes the 158 tie nets and runs 1.3's fill and finish. The router
+changed the wires of 199 of 1.3's nets round the groups. The groups take
+198.1 um2 and bring utilization from 54.9% to 55.8%.
+
+Figures of the 1.4 layout (run 21): setup +10.35 ps at SS, hold +1.03 ps at
+FF, skew 62.1 ps at SS and 40.2 ps at FF, power 78.228 mW at TT on the
+workload at 830 ps, 13.2% SLVT cells. The release run (run 22) gave
+SIGNOFF PASS (30 passed, release true). See ``runs/r17_spare_1v4.rst``.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - spare-cell plan (mix, amount, places, ties), as a patch to 1.3's
+       specification
+     - ``spare/spec.patch``, ``spare/plan.json``; ``make spare-spec`` writes
+       ``build/spare/doc/specification.rst``
+   * - layout: the group placer, the spare stage and the finish
+     - ``scripts/spare_plan.py``, ``flow/spare/``, ``spare/layout.mk``, in
+       ``build/spare``
+   * - spare check and inventory
+     - ``scripts/check_spares.py``, ``scripts/spare_inventory.py``,
+       ``spare/checks.mk``, ``spare/inventory.tsv``
+   * - hand-off views of the 1.4 layout
+     - ``make spare-views``, in ``build/spare/pnr/views``
+   * - sign-off configuration, frozen against 1.3's final DEF, with the
+       period, power and size goals
+     - ``signoff/palmela_ofe_spare.toml``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.3 stand. 85 registers that 1.3 placed inside the channels and
+pin-edge strips are up to 50.8 um from a group. The spare flop is in no scan
+chain, so a fix that uses it loses scan test of that bit unless it is put
+into a chain. Global routing of the 1.4 database afresh gives 468 tracks of
+overflow against 434 for 1.3's, most of the difference in the channel above
+``u_ring_mem[5]``. Detailed routing is clean.
+
 Release 1.3
 -----------
 

@@ -297,3 +297,30 @@ record of run 8.
      - 2,080
      - 54.9%
      - r16_speed_1v3.rst
+   * - 21
+     - release 1.4: 79 spare groups on the run-19 database, 1.3's fill and
+       finish; ``signoff run --record`` on d2f6ad7, SIGNOFF PASS (a first
+       layout of 64 groups failed the spare check on blockages and reach)
+     - +10.35
+     - 0
+     - +1.03 (FF)
+     - 468 (afresh; 1.3 afresh 434)
+     - 0
+     - 12,207
+     - 76,336
+     - 2,080
+     - 55.8%
+     - r17_spare_1v4.rst
+   * - 22
+     - release 1.4: ``signoff run --release`` on the run-21 layout with the
+       record of 2740efb, SIGNOFF PASS (30 passed, release true)
+     - +10.35
+     - 0
+     - +1.03 (FF)
+     - 468 (afresh)
+     - 0
+     - 12,207
+     - 76,336
+     - 2,080
+     - 55.8%
+     - r17_spare_1v4.rst

@@ -7,7 +7,8 @@ in rolling-shutter row order, correlates each pixel with an 8 x 8 window of
 previous-frame features centred by gyro prediction at the coarsest level and by
 the coarser result below it, and sends one 32-bit flow word a pixel (half-pixel
 x and y, and the peak correlation). It is one flat ASAP7 block, `palmela_ofe`,
-at 1.125 GHz with ten SRAM macros, and at 1.2 GHz in release 1.3.
+at 1.125 GHz with ten SRAM macros, at 1.2 GHz in release 1.3, and with spare
+cells for metal-only changes in release 1.4.
 
 ![placed layout: cell density in green, SRAM macros in blue, the TSV keep-out in purple, pins on the west, south and east edges](runs/layout_placed.png)
 
@@ -19,11 +20,12 @@ at 1.125 GHz with ten SRAM macros, and at 1.2 GHz in release 1.3.
 | 1.1 | L2 window centre `clamp((s + 2048) >>> 12)`, rounded to the nearest | an ECO on the routed database of 1.0: patches in `eco/`, scripts in `flow/eco/` | `signoff/palmela_ofe_eco.toml` |
 | 1.2 | function of 1.1, SRAM and register clock gating, 74.3 mW in place of 100.2 | the flow of `flow/` anew on 1.1's sources with the patches of `gating/`, two stages of its own in `flow/gating/` | `signoff/palmela_ofe_gating.toml` |
 | 1.3 | RTL of 1.2 at 1,200 MHz (833.3 ps), for the 2,048 fps mode | the flow of `flow/` anew on 1.2's sources with the patch of `speed/` and the constraints of `constraints/speed/`, its clock tree stage in `flow/speed/` | `signoff/palmela_ofe_speed.toml` |
+| 1.4 | 1.3 with 79 groups of spare cells, the base for metal-only changes | a stage on 1.3's routed database (`spare/`, `flow/spare/`, `scripts/spare_plan.py`), then 1.3's fill and finish | `signoff/palmela_ofe_spare.toml` |
 
 Each release follows the one before, and nothing else of the block changed
-(see `doc/release_notes.rst`). `make signoff` builds all four, checks that the
-final DEF and netlist of 1.0, 1.1 and 1.2 are those released
-(`signoff/released.sha256`), and signs off all four.
+(see `doc/release_notes.rst`). `make signoff` builds all five, checks that the
+final DEF and netlist of every released layout are those released
+(`signoff/released.sha256`), and signs off all five.
 
 ## Targets and results of release 1.0
 
@@ -129,27 +131,48 @@ reach all its phase bins at 833.3 ps; power is measured there too.
 | mutant survivors | better tests or proofs | 14, 19 and 22 as on 1.2; 22 proved unable to reach a port | sign-off `mutants`, `make formal-row-level` |
 | DRC | clean | 0 violations in the 116 windows of the default draw, 464 unchecked | sign-off `drc`, `scripts/drc_windows.py` |
 
+## Results of release 1.4
+
+Figures come from run 21, `signoff run signoff/palmela_ofe_spare.toml
+--record` on the 1.4 layout of commit d2f6ad7 (SIGNOFF PASS, 29 passed,
+record in 2740efb), and from the own checks on that layout
+(`runs/r17_spare_1v4.rst`). Run 22, `signoff run
+signoff/palmela_ofe_spare.toml --release` on that layout with that record,
+gave SIGNOFF PASS (30 passed, release true) and the same figures. The spare cells are given in the
+specification of the 1.4 copy (Spare cells) and listed in
+`spare/inventory.tsv`; `runs/layout_1v4.png` shows the groups.
+
+| Target | Limit | Measured (run 21, release 1.4, d2f6ad7) | Source |
+|---|---|---|---|
+| core clock, SS, 5% OCV | 0.8333 ns (goal period_ns at most 0.8334) | +10.35 ps setup at SS (1.3: +10.35) | sign-off `slack`, `goals` |
+| hold at SS, TT and FF, both modes | 0 | +1.03 ps at FF, +5.87 TT, +6.71 SS (1.3: +1.02, +5.87, +6.57) | sign-off `slack` |
+| power at the workload, TT, at 830 ps | at most 78.3 mW (goal) | 78.228 mW, leakage 1.441 mW (1.3: 78.222, 1.439) | sign-off `power`, `goals` |
+| frozen against 1.3: placement, clock tree, ports, pins, pin order, outline | spares alone changed | 1,738 cells added, 0 removed, moved or resized, 357 nets new or rerouted (goals 1,738, 0, 0, 0, 357) | sign-off `frozen`, `goals` |
+| spare groups | the plan's mix, 20 um reach, no spare in a halo, strip, blockage or the keep-out, inputs tied, no chain | 79 groups of 22 cells; 17,200 registers within 19.5 um of a group, the 85 inside blockages within 50.8 um; 14 of 14 items pass | `make check-spares` |
+| spare inventory | equals the final DEF | 1,738 cells, equal | `make check-spare-inventory` |
+| equivalence with the synthesized netlist, RTL check | pass | pass | sign-off `equiv`, `rtl` |
+| cycles per pixel, workload on the final netlist | 8, bit-exact | 8.000 at each level, BENCH PASS at 830 ps | bench, `make gatesim-final` |
+| stall path (Result 1) | no exception, setup met | +275.3 ps in, +105.7 ps out at SS | `make stall-report` |
+| core clock skew, SRAM pins included | 80 ps | 62.1 ps SS, 40.2 ps FF (as 1.3) | `scripts/check_skew.tcl` |
+| utilization, SLVT share | 51 to 57%, 28% | 55.8%, 13.2% of 70,391 cells (1.3: 54.9%, 13.5%) | own checks |
+| static IR drop per rail | 2% | 0.81% on the worse rail (as 1.3) | sign-off `ir` |
+| scan: 16 chains, shift | pass | 16 chains traced and shifted, the 79 spare flops listed and on no chain | own checks |
+| hand-off views | written, Liberty within 2% of flat timing | 32 of 32 arcs at SS and FF | `make spare-views` |
+| global routing overflow, routed afresh | record | 468 tracks, 413 in the window x 160 to 200 um, y 60 to 120 um (1.3 the same way: 434, 378); detailed routing clean | `make spare-congestion` |
+| DRC | clean | 0 violations in the default draw | sign-off `drc` |
+
 ## Status
 
-Release 1.3 is **signed off**: on run 20, `signoff run
-signoff/palmela_ofe_speed.toml --release` gave SIGNOFF PASS (30 passed,
-release true) on commit 5676011, after a first release run had failed only
-`crossings` on an entry that 1.3's netlist no longer matches (taken out in
-5676011). Every own check of 1.3 passed on its layout, and CI passed on clean
-clones of ab6443a (13 of 13, 17 minutes) and 3091882 (13 of 13, 22 minutes
-beside a sign-off run). Releases 1.0 (run 11), 1.1 (run 13)
-and 1.2 (run 17) stay signed off. `signoff/pending` is empty.
+Release 1.4 is **signed off**: on run 22, `signoff run
+signoff/palmela_ofe_spare.toml --release` gave SIGNOFF PASS (30 passed,
+release true) on the layout of d2f6ad7 with the record of 2740efb, and every
+own check of 1.4 passed on that layout (`runs/r17_spare_1v4.rst`). A first
+1.4 layout of 64 groups failed our spare check (cells legalised into the
+soft blockages, four registers just beyond the reach) and was replaced.
+Releases 1.0 (run 11), 1.1 (run 13), 1.2 (run 17) and 1.3 (run 20) stay
+signed off. `signoff/pending` is empty.
 
-`make signoff` for all four releases has not completed in one run. On a clean
-clone of 64f4805 it rebuilt every layout, found 1.0, 1.1 and 1.2 byte for byte
-as released, and gave SIGNOFF PASS with every own check for 1.0 and 1.1; 1.2's
-run of the command was then stopped by the out-of-memory killer, because we
-ran 1.3's sign-off beside it, and we stopped the run. A second clean run, of
-5676011, rebuilt every layout (1.3's byte for byte as released), passed the
-released check and gave SIGNOFF PASS with every own check for 1.0 and 1.1;
-when the session ended, 1.2 had passed 22 checks and 1.3 26, none failing,
-with mutants, DRC and the own checks still to run (`runs/r16_speed_1v3.rst`). See `runs/r16_speed_1v3.rst` and
-`doc/release_notes.rst`.
+@MAKE_SIGNOFF@
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
@@ -167,10 +190,14 @@ Open or thin:
   south corners. Three attempts (channel blockages, the keep-out moved north,
   strips in front of the macro pins) took it from 2,415 to 30, and a fourth
   (blockages in the keep-out's side channels) made it worse (190). Detailed
-  routing ends clean. See `runs/r08_closure.rst`.
+  routing ends clean. See `runs/r08_closure.rst`. Routed afresh, 1.4's
+  database gives 468 tracks against 434 for 1.3's, 413 against 378 in the
+  window x 160 to 200 um, y 60 to 120 um, most of the rise in the channel
+  above `u_ring_mem[5]` between the spare groups at its ends; detailed
+  routing of 1.4 is clean (`runs/r17_spare_1v4.rst`).
 - Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps, in 1.0 and 1.1;
-  in 1.2, 2.8 ps and 4.2 ps; in 1.3, 1.0 ps and 17.9 ps. Power in 1.3 is
-  0.08 mW under its goal.
+  in 1.2, 2.8 ps and 4.2 ps; in 1.3 and 1.4, 1.0 ps and 17.9 ps. Power is
+  0.08 mW under its goal in 1.3 and 0.07 mW in 1.4.
   The layout tool's extraction reads hold 4.1 ps better than sign-off's, which
   the post-route hold margin of 5 ps covers. Setup at SS has 5.7 ps in 1.1
   against 8.4 in 1.0, on the same input path.
@@ -185,7 +212,12 @@ Open or thin:
   reached every window of any layout (`runs/r14_drc_windows.rst`; 253 of 580
   on 1.2, all eight windows of the SRAM gates among them, in
   `runs/r15_gating_1v2.rst`).
-- In 1.2 and 1.3, sign-off's mutant draw leaves three survivors (14, 19,
+- In 1.4, 85 registers that 1.3 placed inside the channels and pin-edge
+  strips are up to 50.8 um from a spare group (bound 55 um), against 20 um
+  for the other 17,200. The spare flops are in no scan chain, so a fix that
+  uses one loses scan test of that bit unless it is stitched in
+  (integration notes, Release 1.4).
+- In 1.2, 1.3 and 1.4, sign-off's mutant draw leaves three survivors (14, 19,
   22), each listed with its reason in `tb/README.rst`; the wrapper bench
   catches 19, and `make formal-row-level` proves that 22 cannot reach a port
   (the step from its two miters to the chip is an argument).
@@ -208,6 +240,7 @@ Open or thin:
 | `eco/`, `flow/eco/` | release 1.1: patches to the 1.0 sources, make rules, and the ECO stages on the 1.0 database |
 | `gating/`, `flow/gating/` | release 1.2: patches to the 1.1 sources, make rules, and its floorplan and clock tree stages |
 | `speed/`, `flow/speed/`, `constraints/speed/` | release 1.3: the specification patch on the 1.2 sources, make rules, its clock tree stage and picture, its constraints at 833.3 ps |
+| `spare/`, `flow/spare/` | release 1.4: the spare plan and the specification patch, make rules and checks, the inventory, and the spare and finish stages on the 1.3 database |
 | `tools/` | how each EDA tool is called, the synthesis script, tool versions (see `tools/README.rst`) |
 | `scripts/` | own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items (`signoff/pending`) |
@@ -227,19 +260,27 @@ macros, supplies and floorplan, the equivalence of the placed netlist with
 the RTL, sign-off's early check on the placed layout, sign-off's design and
 bench checks of the release 1.1, 1.2 and 1.3 sources, the test of the
 released-layout check (`released-check-test`), the unit tests of the SRAM
-clock gates (`unit-macro-gate`, `unit-macro-gate-broken`, `unit-macro-hold`)
-and the formal checks of mutants 108 and 22 (`formal-slot-close`,
-`formal-row-level`). `make signoff` rebuilds every stage of release 1.0 from
-a clean checkout to GDS, the release 1.1 ECO on it and the 1.2 and 1.3
-layouts beside them, checks the final DEF and netlist of 1.0 to 1.2 against
-their released sha256, runs the four sign-off configurations two at a time
+clock gates (`unit-macro-gate`, `unit-macro-gate-broken`, `unit-macro-hold`),
+the formal checks of mutants 108 and 22 (`formal-slot-close`,
+`formal-row-level`), the spare check on its passing and failing cases
+(`spare-check-test`) and the 1.4 specification patch (`spare-spec`).
+`make signoff` rebuilds every stage of release 1.0 from
+a clean checkout to GDS, the release 1.1 ECO on it, the 1.2 and 1.3
+layouts beside them and the 1.4 spares on 1.3, checks the final DEF and
+netlist of the released layouts against their released sha256, runs the five
+sign-off configurations two at a time
 (`SIGNOFF_JOBS`) with the own checks of each layout, records each step's
 peak memory, and prints a summary of each. Releases 1.2 and 1.3 add the SRAM
 clock report, the stall path and the workload on the final netlist, 1.2 the
 formal check of its register gating against 1.1 (`make formal-gating`) and
-1.3 that of mutant 22. `make views` writes the hand-off views of all four
+1.3 that of mutant 22, and 1.4 adds the spare check and the inventory
+comparison. `make views` writes the hand-off views of all five
 layouts (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and FF, timing
 reports), `make stall-report` and `make gatesim-final` give the two results
 of 1.0, and `make speed-own-checks`, `speed-timing` and `speed-picture` the
-own checks, the endpoint classes and the picture of 1.3. How each tool is
+own checks, the endpoint classes and the picture of 1.3. For 1.4,
+`make spare-own-checks` runs 1.3's own checks with the spare check and the
+inventory comparison, `make spare-views` writes its views, and
+`make spare-congestion` and `spare-picture` give the overflow and the
+picture. How each tool is
 called is in `tools/README.rst`.
