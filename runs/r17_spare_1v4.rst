@@ -47,7 +47,8 @@ The 1.4 layout (run 21)
 19.2 um. Eight grid points lie in the free standard-cell area and stay; the
 other 71 groups are grid points moved off macros, halos, strips and the
 channels to the nearest free point. The stage added 1,738 cells (1,580 spares
-and 158 tie cells), legalised with no 1.3 cell moved, and routed the 158 tie
+and 158 tie cells, 2.508 um2 a group, 198.1 um2 in all, 1.7% of 1.3's
+11,835 um2 of standard cells), legalised with no 1.3 cell moved, and routed the 158 tie
 nets; the router changed the wires of 199 of 1.3's nets round the groups
 (``scripts/rerouted_nets.py``) and ended with no violation. Sign-off's frozen
 check gives the same figures.

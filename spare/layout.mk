@@ -54,8 +54,9 @@ $(SPARE_PNR)/rerouted_nets.txt: $(SPARE_PNR)/7_spare.odb scripts/rerouted_nets.p
 	python3 scripts/rerouted_nets.py $(SPARE_START).def $(SPARE_PNR)/7_spare.def > $@.part && mv $@.part $@
 	@head -1 $@
 
-# The start is made first, by release 1.3's make, so that a parallel make
-# runs it once (spare-gds waits for speed-gds where both are asked for).
+# The start is made first, by release 1.3's make. spare-gds runs the layout
+# only after speed-gds, so that a parallel make never builds 1.3's stages
+# twice at once.
 spare-layout: spare-plan
 	$(MAKE) --no-print-directory $(SPARE_PNR)/8_finish.odb $(SPARE_PNR)/rerouted_nets.txt
 
@@ -63,7 +64,8 @@ $(eval $(call hashed,spare_gds,flow/merge_gds.py $$(SPARE_PNR)/8_finish.odb,$(SP
 $(SPARE_PNR)/$(TOP).gds: $(STAMPS)/spare_gds.sha256 | $(SPARE_PNR)/8_finish.odb
 	$(GDS_MERGE) -rd source=$(SPARE_PNR)/8_finish.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(SPARE_PNR)/logs/gds.log 2>&1 || { tail -20 $(SPARE_PNR)/logs/gds.log; exit 1; }
-spare-gds: speed-gds spare-layout
+spare-gds: speed-gds
+	$(MAKE) --no-print-directory spare-layout
 	$(MAKE) --no-print-directory $(SPARE_PNR)/$(TOP).gds
 
 endif
