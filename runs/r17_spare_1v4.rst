@@ -231,3 +231,27 @@ checked the window, row 19 at the top:
 The draw is the same seed's as for 1.3, and 464 windows of the 1.4 layout
 were not checked. No further seeds were drawn.
 
+
+CI and make signoff
+-------------------
+
+CI (``.ci/run``) on clean clones with an empty HOME: a68eed6, 15 passed and
+0 failed in 14 minutes 38 seconds; 98ae5f4, 15 passed and 0 failed in
+15 minutes 51 seconds, both beside the clean ``make signoff`` below.
+
+``make signoff THREADS=8 SIGNOFF_JOBS=1`` ran on a clean clone of 2b6167b
+(the target for four releases) with an empty HOME from 15:28, beside the
+1.4 runs of this record:
+
+.. code-block:: text
+
+    layouts of 1.0 to 1.3, released check  15:28 to 15:56  8 of 8 files equal their released sha256
+    release 1.0   15:56 to 16:50  SIGNOFF PASS (29 passed), 8 of 8 own steps, peak 15.7 GiB
+    release 1.1   16:50 to 17:39  SIGNOFF PASS (30 passed), 7 of 7 own steps, peak 19.3 GiB
+    release 1.2   17:39 to 18:56  SIGNOFF PASS (30 passed), 11 of 11 own steps, peak 17.4 GiB
+    release 1.3   from 18:56      not ended at 19:25, when the run was stopped to land
+
+One step at a time kept the run clear of the out-of-memory killer beside the
+1.4 runs, but makes it about four hours long. The five-release target has
+not run as a whole; its 1.4 step is the release run and the own checks
+above.

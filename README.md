@@ -172,7 +172,20 @@ soft blockages, four registers just beyond the reach) and was replaced.
 Releases 1.0 (run 11), 1.1 (run 13), 1.2 (run 17) and 1.3 (run 20) stay
 signed off. `signoff/pending` is empty.
 
-@MAKE_SIGNOFF@
+`make signoff` of every release has still not completed in one run that we
+saw. A clean clone of 2b6167b (the target for four releases, before 1.4) ran
+`make signoff THREADS=8 SIGNOFF_JOBS=1` with an empty HOME from 15:28, beside
+our 1.4 runs. It rebuilt the four layouts and found all eight released files
+equal to `signoff/released.sha256` by 15:56, and gave SIGNOFF PASS with every
+own step for 1.0 (29 passed, 8 of 8 steps, 15:56 to 16:50, peak 15.7 GiB),
+1.1 (30 passed, 7 of 7, to 17:39, peak 19.3 GiB) and 1.2 (30 passed, 11 of
+11, to 18:56, peak 17.4 GiB). 1.3's step started at 18:56 and had not ended
+when we stopped the run at 19:25 to land; 1.3 passed every check in its
+release run (run 20). With one step at a time the run needs about four
+hours, so two at a time (the default) is the way to run it. The target now
+also builds 1.4 and runs its step (the release run and `make
+spare-own-checks`, which all passed on the 1.4 layout, are its parts); it
+has not run as a whole. See `runs/r17_spare_1v4.rst`.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
