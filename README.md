@@ -180,7 +180,8 @@ equal to `signoff/released.sha256` by 15:56, and gave SIGNOFF PASS with every
 own step for 1.0 (29 passed, 8 of 8 steps, 15:56 to 16:50, peak 15.7 GiB),
 1.1 (30 passed, 7 of 7, to 17:39, peak 19.3 GiB) and 1.2 (30 passed, 11 of
 11, to 18:56, peak 17.4 GiB). 1.3's step started at 18:56 and had not ended
-when we stopped the run at 19:25 to land; 1.3 passed every check in its
+when we stopped the run at 19:24 to land (17 checks of the command passed,
+none failed); 1.3 passed every check in its
 release run (run 20). With one step at a time the run needs about four
 hours, so two at a time (the default) is the way to run it. The target now
 also builds 1.4 and runs its step (the release run and `make
