@@ -5,6 +5,7 @@ include tools/tools.mk
 include eco/source.mk
 include gating/source.mk
 include speed/source.mk
+include metal/source.mk
 
 TOP := palmela_ofe
 THREADS ?= 4
@@ -396,3 +397,4 @@ include gating/layout.mk
 include speed/layout.mk
 include spare/layout.mk
 include spare/checks.mk
+include metal/layout.mk
