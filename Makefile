@@ -398,3 +398,6 @@ include speed/layout.mk
 include spare/layout.mk
 include spare/checks.mk
 include metal/layout.mk
+-include metal/checks.mk
+-include metal/masks.mk
+-include tests/formal/center_pivot.mk
