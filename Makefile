@@ -285,57 +285,126 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off: every stage from a clean checkout to GDS of release 1.0,
-# the release 1.1 ECO on it, release 1.2, release 1.3 and the spare cells of
-# release 1.4 on 1.3, then the check that the rebuilt final DEF and netlist of
-# the releases before are those released (signoff/released.sha256), then each
-# configuration's run of the command and the project's own checks of targets
-# that it does not measure, on all five layouts. The sign-off steps go side by side, SIGNOFF_JOBS at a time at
-# SIGNOFF_THREADS each, with their output in $(BUILD)/signoff_logs, and
-# scripts/memory_peak.py records the peak memory of each step (the command,
-# its tools and the own checks) beside its log. A run of the command holds up
-# to 8 GB and its tools more, and three side by side were stopped by the
-# out-of-memory killer on the 48 GiB machine, so two go at once.
+# Whole sign-off: the layouts of every release from a clean checkout (1.0,
+# the 1.1 ECO on it, 1.2, 1.3, the spares of 1.4 on 1.3 and the metal change
+# of 1.4.1 on 1.4), the released check of the files that the releases before
+# were signed off with (signoff/released.sha256), then each release's sign-off
+# step. make signoff runs the command only on the newest release and the
+# project's own checks alone (SIGNOFF_COMMAND=0) on the others, and make
+# signoff-all runs the command on every release. The steps go SIGNOFF_JOBS at
+# a time at SIGNOFF_THREADS each, newest first, with their logs, times and
+# peak memory (scripts/memory_peak.py) in $(BUILD)/signoff_logs. A run of the
+# command holds up to 8 GB and its tools more, and three side by side were
+# stopped by the out-of-memory killer on the 48 GiB machine, so two go at once.
 SIGNOFF_THREADS ?= 5
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 RELEASED := signoff/released.sha256
-RELEASE_STEPS := signoff-steps eco-signoff-steps gating-signoff-steps speed-signoff-steps spare-signoff-steps
-signoff:
-	$(MAKE) --no-print-directory -j2 gds eco-gds gating-gds speed-gds spare-gds
+
+# Release 1.4.1 is left out until metal/layout.mk sets METAL_RELEASE := 1
+# beside metal-gds and metal-signoff-steps, so that make -n signoff works
+# before those targets exist.
+METAL_RELEASE ?= 0
+RELEASES = $(strip 1.0 1.1 1.2 1.3 1.4 $(if $(filter 1,$(METAL_RELEASE)),1.4.1))
+
+RELEASE_GDS_1.0 := gds
+RELEASE_GDS_1.1 := eco-gds
+RELEASE_GDS_1.2 := gating-gds
+RELEASE_GDS_1.3 := speed-gds
+RELEASE_GDS_1.4 := spare-gds
+RELEASE_GDS_1.4.1 := metal-gds
+RELEASE_STEP_1.0 := signoff-steps
+RELEASE_STEP_1.1 := eco-signoff-steps
+RELEASE_STEP_1.2 := gating-signoff-steps
+RELEASE_STEP_1.3 := speed-signoff-steps
+RELEASE_STEP_1.4 := spare-signoff-steps
+RELEASE_STEP_1.4.1 := metal-signoff-steps
+RELEASE_SUMMARY_1.0 = $(SIGNOFF_STEPS)/summary.txt
+RELEASE_SUMMARY_1.1 = $(BUILD)/eco/signoff_steps/summary.txt
+RELEASE_SUMMARY_1.2 = $(GATING_DIR)/signoff_steps/summary.txt
+RELEASE_SUMMARY_1.3 = $(SPEED_DIR)/signoff_steps/summary.txt
+RELEASE_SUMMARY_1.4 = $(SPARE_DIR)/signoff_steps/summary.txt
+RELEASE_SUMMARY_1.4.1 = $(METAL_DIR)/signoff_steps/summary.txt
+
+# The steps start through STEP_MAKE, not $(MAKE), so that make -n lists them
+# without running them and writing into $(SIGNOFF_LOGS). Each step is tried
+# with make -n first, so that a missing one fails before hours of layouts.
+STEP_MAKE = $(MAKE) --no-print-directory
+COMMAND_STEPS = $(foreach release,$(COMMAND_RELEASES),$(RELEASE_STEP_$(release)))
+OWN_STEPS = $(foreach release,$(filter-out $(COMMAND_RELEASES),$(RELEASES)),$(RELEASE_STEP_$(release)))
+signoff: COMMAND_RELEASES = $(lastword $(RELEASES))
+signoff-all: COMMAND_RELEASES = $(RELEASES)
+signoff signoff-all:
+	@for step in $(COMMAND_STEPS) $(OWN_STEPS); do \
+	  $(STEP_MAKE) -n $$step > /dev/null 2>&1 || { echo "$$step: make -n fails, so nothing was started: FAIL"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j2 $(foreach release,$(RELEASES),$(RELEASE_GDS_$(release)))
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@python3 scripts/check_released.py --build $(BUILD) $(RELEASED) 2>&1 | tee $(SIGNOFF_LOGS)/released.log; \
 	  echo $${PIPESTATUS[0]} > $(SIGNOFF_LOGS)/released.status
-	@printf '%s\n' $(RELEASE_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
-	  'echo "== STEP, log $(SIGNOFF_LOGS)/STEP.log, started $$(date +%T)"; \
-	   $(MAKE) --no-print-directory STEP THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/STEP.log 2>&1 & pid=$$!; \
-	   python3 scripts/memory_peak.py --pid $$pid --out $(SIGNOFF_LOGS)/STEP.memory & \
-	   wait $$pid; echo $$? > $(SIGNOFF_LOGS)/STEP.status; echo "== STEP ended $$(date +%T), exit $$(cat $(SIGNOFF_LOGS)/STEP.status)"'
-	@status=0; for step in released $(RELEASE_STEPS); do \
+	@printf '%s %s\n' $(foreach step,$(COMMAND_STEPS),$(step) 1) $(foreach step,$(OWN_STEPS),$(step) 0) | \
+	  xargs -P $(SIGNOFF_JOBS) -L 1 sh -c 'step=$$1; log=$(SIGNOFF_LOGS)/$$1; start=$$(date +%s); \
+	   echo "== $$step (SIGNOFF_COMMAND=$$2), log $$log.log, started $$(date +%T)"; \
+	   $(STEP_MAKE) $$step THREADS=$(SIGNOFF_THREADS) SIGNOFF_COMMAND=$$2 > $$log.log 2>&1 & pid=$$!; \
+	   python3 scripts/memory_peak.py --pid $$pid --out $$log.memory & \
+	   wait $$pid; echo $$? > $$log.status; echo "$$(( $$(date +%s) - start )) s" > $$log.time; \
+	   echo "== $$step ended $$(date +%T) after $$(cat $$log.time), exit $$(cat $$log.status)"' step
+	@status=0; for step in released $(COMMAND_STEPS) $(OWN_STEPS); do \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 || status=1; \
 	done; \
-	echo "released layouts: $$(tail -1 $(SIGNOFF_LOGS)/released.log 2>/dev/null || echo no result)"; \
-	echo "release 1.0: $$(tail -1 $(SIGNOFF_STEPS)/summary.txt 2>/dev/null || echo no summary)"; \
-	echo "release 1.1 ECO: $$(tail -1 $(BUILD)/eco/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
-	echo "release 1.2: $$(tail -1 $(GATING_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
-	echo "release 1.3: $$(tail -1 $(SPEED_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
-	echo "release 1.4: $$(tail -1 $(SPARE_DIR)/signoff_steps/summary.txt 2>/dev/null || echo no summary)"; \
-	for step in $(RELEASE_STEPS); do echo "$$step: $$(head -1 $(SIGNOFF_LOGS)/$$step.memory 2>/dev/null || echo no memory figure)"; done; \
+	echo "released files: $$(tail -1 $(SIGNOFF_LOGS)/released.log 2>/dev/null || echo no result)"; \
+	$(foreach release,$(RELEASES),echo "release $(release), \
+	  $(if $(filter $(release),$(COMMAND_RELEASES)),command and own checks,own checks only): \
+	  $$(tail -1 $(RELEASE_SUMMARY_$(release)) 2>/dev/null || echo no summary)";) \
+	for step in $(COMMAND_STEPS) $(OWN_STEPS); do \
+	  time=$$(cat $(SIGNOFF_LOGS)/$$step.time 2>/dev/null || echo no time); \
+	  echo "$$step: $$time, $$(head -1 $(SIGNOFF_LOGS)/$$step.memory 2>/dev/null || echo no memory figure)"; \
+	done; \
+	echo "sign-off command on $(COMMAND_RELEASES); own checks only on $(or $(filter-out $(COMMAND_RELEASES),$(RELEASES)),none)"; \
 	exit $$status
+.PHONY: signoff-all
 
-# The released-layout check on a sample: it passes on the sample as it is,
-# and fails on a copy with one changed byte and on a table whose value does
-# not match its run record.
+# The released check on a sample release: it passes on the sample as it is
+# and fails on each broken copy below, each time with the message named.
 RELEASED_CASES := tests/cases/released
+RELEASED_TEST := $(BUILD)/released_test
+released_fails = if python3 scripts/check_released.py $(3) > $(RELEASED_TEST)/$(1).log 2>&1; then \
+	  cat $(RELEASED_TEST)/$(1).log; echo "released-check-test: $(1) passed: FAIL"; exit 1; fi; \
+	grep -qF -- '$(2)' $(RELEASED_TEST)/$(1).log || { cat $(RELEASED_TEST)/$(1).log; \
+	  echo "released-check-test: $(1) failed without '$(2)': FAIL"; exit 1; }; \
+	echo "released-check-test: $(1) fails: $$(grep -F -- '$(2)' $(RELEASED_TEST)/$(1).log | head -1)"
+released_copy = rm -rf $(RELEASED_TEST)/$(1) && cp -r $(RELEASED_CASES) $(RELEASED_TEST)/$(1)
+RELEASED_GIT = git -C $(RELEASED_TEST)/git -c user.name=released-check-test -c user.email=released-check-test@localhost \
+  -c commit.gpgsign=false
 released-check-test:
-	@rm -rf $(BUILD)/released_test && mkdir -p $(BUILD)/released_test && cp -r $(RELEASED_CASES)/build $(BUILD)/released_test/
-	python3 scripts/check_released.py --build $(RELEASED_CASES)/build $(RELEASED_CASES)/released.sha256
-	sed -i 's/sample/samplf/' $(BUILD)/released_test/build/pnr/8_finish.def
-	@if python3 scripts/check_released.py --build $(BUILD)/released_test/build $(RELEASED_CASES)/released.sha256; then \
-	  echo "released-check-test: a changed DEF passed: FAIL"; exit 1; fi
-	@if python3 scripts/check_released.py --build $(RELEASED_CASES)/build $(RELEASED_CASES)/wrong_record.sha256; then \
-	  echo "released-check-test: a value that its record does not give passed: FAIL"; exit 1; fi
-	@echo "released-check-test: the sample passes, the changed copy and the wrong value fail: PASS"
+	@rm -rf $(RELEASED_TEST) && mkdir -p $(RELEASED_TEST)
+	python3 scripts/check_released.py --root $(RELEASED_CASES) --build $(RELEASED_CASES)/build $(RELEASED_CASES)/released.sha256
+
+	@$(call released_copy,def) && sed -i 's/sample/samplf/' $(RELEASED_TEST)/def/build/pnr/8_finish.def
+	@$(call released_fails,def,against 0bc69c7f2c8e2119... (record.rst): FAIL,--root $(RELEASED_TEST)/def --build $(RELEASED_TEST)/def/build $(RELEASED_CASES)/released.sha256)
+	@$(call released_fails,record,record.rst gives no prefix fbc69c7f,--root $(RELEASED_CASES) --build $(RELEASED_CASES)/build $(RELEASED_CASES)/wrong_record.sha256)
+	@$(call released_copy,config) && sed -i 's/name = "sample"/name = "sampl"/' $(RELEASED_TEST)/config/sample.toml
+	@$(call released_fails,config,against 48f3f5254bd386d6... (record.rst): FAIL,--root $(RELEASED_TEST)/config --build $(RELEASED_TEST)/config/build $(RELEASED_CASES)/released.sha256)
+	@$(call released_copy,source) && echo 'set_load 0.001 [all_outputs]' > $(RELEASED_TEST)/source/constraints/sample_load.sdc \
+	  && echo 'source constraints/sample_load.sdc' >> $(RELEASED_TEST)/source/constraints/sample_clocks.sdc \
+	  && new=$$(sha256sum $(RELEASED_TEST)/source/constraints/sample_clocks.sdc | cut -c1-64) \
+	  && echo "sourcing clocks $${new:0:8}..." >> $(RELEASED_TEST)/source/record.rst \
+	  && sed "/sample_clocks.sdc/s/[0-9a-f]\{64\}/$$new/" $(RELEASED_CASES)/released.sha256 > $(RELEASED_TEST)/source.sha256
+	@$(call released_fails,source,reads constraints/sample_load.sdc$(comma) which has no row,--root $(RELEASED_TEST)/source --build $(RELEASED_TEST)/source/build $(RELEASED_TEST)/source.sha256)
+	@$(call released_copy,tcl) && echo 'source [file join constraints sample_load.sdc]' >> $(RELEASED_TEST)/tcl/constraints/sample_func.sdc
+	@$(call released_fails,tcl,unparsed source line,--root $(RELEASED_TEST)/tcl --build $(RELEASED_TEST)/tcl/build $(RELEASED_CASES)/released.sha256)
+	@$(call released_copy,missing) && rm $(RELEASED_TEST)/missing/build/src/design.json
+	@$(call released_fails,missing,no file $(RELEASED_TEST)/missing/build/src/design.json,--root $(RELEASED_TEST)/missing --build $(RELEASED_TEST)/missing/build $(RELEASED_CASES)/released.sha256)
+	@sed '0,/^x.0  config/s/^x.0  config/x.0/' $(RELEASED_CASES)/released.sha256 > $(RELEASED_TEST)/unparsed.sha256
+	@$(call released_fails,unparsed,unparsed.sha256:3: unparsed line,--root $(RELEASED_CASES) --build $(RELEASED_CASES)/build $(RELEASED_TEST)/unparsed.sha256)
+
+	@$(call released_copy,git) && $(RELEASED_GIT) init -q && $(RELEASED_GIT) add . && $(RELEASED_GIT) commit -q -m sample
+	python3 scripts/check_released.py --root $(RELEASED_TEST)/git --build $(RELEASED_TEST)/git/build $(RELEASED_CASES)/git.sha256
+	@sed -i 's/cells = 10/cells = 11/' $(RELEASED_TEST)/git/sample_limits.toml && $(RELEASED_GIT) commit -q -a -m changed \
+	  && $(RELEASED_GIT) show HEAD~1:sample_limits.toml > $(RELEASED_TEST)/git/sample_limits.toml
+	@$(call released_fails,commit,HEAD:sample_limits.toml has sha256,--root $(RELEASED_TEST)/git --build $(RELEASED_TEST)/git/build $(RELEASED_CASES)/git.sha256)
+	@$(call released_fails,nogit,cannot read HEAD:sample.toml from git,--root $(RELEASED_TEST)/def --build $(RELEASED_TEST)/def/build $(RELEASED_CASES)/git.sha256)
+	@echo "released-check-test: the sample passes, and a changed DEF, a wrong record, a changed configuration, a sourced SDC without a row, a source line that names no plain file, a missing file, an unparsed row, a value that its commit does not give and a table read without git fail: PASS"
 .PHONY: released-check-test
 
 # Every step runs whatever the ones before it gave, and the summary at the end
@@ -349,25 +418,45 @@ SIGNOFF_CHECKS ?= $(LAYOUT_CHECKS) formal-slot-close
 SIGNOFF_STEPS ?= $(BUILD)/signoff_steps
 SIGNOFF_NETLIST ?= $(PNR_DIR)/8_finish.v
 
+# SIGNOFF_COMMAND=0 leaves out the command, and with it stall-report, which
+# reads the parasitics that the command extracts and has none on a clean build
+SIGNOFF_COMMAND ?= 1
+COMMAND_OUTPUT_CHECKS := stall-report
+STEP_CHECKS = $(if $(filter 0,$(SIGNOFF_COMMAND)),$(filter-out $(COMMAND_OUTPUT_CHECKS),$(SIGNOFF_CHECKS)),$(SIGNOFF_CHECKS))
+
 signoff-steps:
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+ifeq ($(SIGNOFF_COMMAND),0)
+	@echo "== signoff-run left out (SIGNOFF_COMMAND=0)"
+else
 	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_STEPS)/signoff-run.log; echo $${PIPESTATUS[0]} > $(SIGNOFF_STEPS)/signoff-run.status
-	@mkdir -p $(SIGNOFF_STEPS); for step in $(SIGNOFF_CHECKS); do \
+endif
+	@mkdir -p $(SIGNOFF_STEPS); for step in $(STEP_CHECKS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(SIGNOFF_NETLIST) XCHECK_NETLIST=$(SIGNOFF_NETLIST) 2>&1 | tee $(SIGNOFF_STEPS)/$$step.log; \
 	  echo $${PIPESTATUS[0]} > $(SIGNOFF_STEPS)/$$step.status; \
 	done
 	@echo "== summary"; failed=0; \
-	status=$$(cat $(SIGNOFF_STEPS)/signoff-run.status 2>/dev/null); \
-	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STEPS)/signoff-run.log 2>/dev/null | tail -1 | cut -d' ' -f2); \
-	case "$$status $$verdict" in "0 PASS") result=PASS;; "0 OPEN") result=OPEN; failed=$$((failed + 1));; *) result=FAIL; failed=$$((failed + 1));; esac; \
-	printf '%-13s %s  verdict %s, exit %s\n' signoff-run $$result "$${verdict:-missing}" "$${status:-missing}"; \
-	for step in $(SIGNOFF_CHECKS); do \
+	if [ "$(SIGNOFF_COMMAND)" = 0 ]; then \
+	  total=$(words $(STEP_CHECKS)); counted="own checks failed, command left out (SIGNOFF_COMMAND=0)"; \
+	  printf '%-13s SKIP  left out, SIGNOFF_COMMAND=0\n' signoff-run; \
+	  for step in $(filter $(COMMAND_OUTPUT_CHECKS),$(SIGNOFF_CHECKS)); do \
+	    printf '%-13s SKIP  left out with the command, whose parasitics it reads\n' $$step; \
+	    counted="$$counted, $$step left out with it"; \
+	  done; \
+	else \
+	  total=$(words signoff-run $(STEP_CHECKS)); counted="steps failed"; \
+	  status=$$(cat $(SIGNOFF_STEPS)/signoff-run.status 2>/dev/null); \
+	  verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STEPS)/signoff-run.log 2>/dev/null | tail -1 | cut -d' ' -f2); \
+	  case "$$status $$verdict" in "0 PASS") result=PASS;; "0 OPEN") result=OPEN; failed=$$((failed + 1));; *) result=FAIL; failed=$$((failed + 1));; esac; \
+	  printf '%-13s %s  verdict %s, exit %s\n' signoff-run $$result "$${verdict:-missing}" "$${status:-missing}"; \
+	fi; \
+	for step in $(STEP_CHECKS); do \
 	  status=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null); \
 	  if [ "$$status" = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-13s %s  exit %s\n' $$step $$result "$${status:-missing}"; \
 	done; \
-	echo "$$failed of $(words signoff-run $(SIGNOFF_CHECKS)) steps failed ($(SIGNOFF_CONFIG))" | tee $(SIGNOFF_STEPS)/summary.txt; \
+	echo "$$failed of $$total $$counted ($(SIGNOFF_CONFIG))" | tee $(SIGNOFF_STEPS)/summary.txt; \
 	test $$failed -eq 0
 .PHONY: signoff-steps
 .PHONY: signoff ci ci-signoff-function ci-signoff-early ci-signoff-eco

@@ -1,0 +1,4 @@
+{
+  "top": "sample",
+  "files": ["build/src/rtl/sample.v"]
+}
