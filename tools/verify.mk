@@ -87,7 +87,7 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	  > $(XCHECK_DIR)/netlist.log 2>&1; status=$$?; grep -E $(XCHECK_LINES) $(XCHECK_DIR)/netlist.log || tail -20 $(XCHECK_DIR)/netlist.log; \
 	  echo "simulator exit $$status"; test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
 
-# Sustained workload on a layout netlist
+# Sustained workload on a layout netlist, or another bench run (GATESIM_FINAL_TEST)
 # The run takes the plusargs of the bench's workload entry in design.json and
 # the period of the first clock, as sign-off's bench run does. It runs in the
 # four-state simulator because a Verilator build of the routed netlist with the
@@ -97,14 +97,15 @@ GATESIM_FINAL_DIR ?= $(BUILD)/gatesim_final
 GATESIM_FINAL_TIMEOUT ?= 30m
 GATESIM_FINAL_DESIGN ?= design.json
 GATESIM_FINAL_BENCH ?= tb/ofe_tb.sv
+GATESIM_FINAL_TEST ?= workload
 GATESIM_FINAL_RUN = $(shell python3 -c 'import json; design = json.load(open("$(GATESIM_FINAL_DESIGN)")); \
-  runs = [run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()]; \
+  runs = [run for run in design["bench"]["plusargs"] if "+test=$(GATESIM_FINAL_TEST)" in run.split()]; \
   len(runs) == 1 and print(runs[0], "+period_ns=" + str(design["clocks"][0]["period_ns"]))')
 GATESIM_FINAL_LINES := '^(ofe_tb:|FIGURE|BENCH|error:)'
 
 gatesim-final:
 	@test -f $(GATESIM_FINAL_NETLIST) || { echo "no netlist at $(GATESIM_FINAL_NETLIST): FAIL"; exit 1; }
-	@test -n "$(GATESIM_FINAL_RUN)" || { echo "$(GATESIM_FINAL_DESIGN) has no single +test=workload run: FAIL"; exit 1; }
+	@test -n "$(GATESIM_FINAL_RUN)" || { echo "$(GATESIM_FINAL_DESIGN) has no single +test=$(GATESIM_FINAL_TEST) run: FAIL"; exit 1; }
 	@mkdir -p $(GATESIM_FINAL_DIR)
 	@rm -f $(GATESIM_FINAL_DIR)/sim.log
 	@sha256sum $(GATESIM_FINAL_NETLIST)
