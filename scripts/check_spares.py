@@ -214,6 +214,29 @@ def read_plan(path):
     return plan
 
 
+def read_used(path):
+    """Spares that a metal change wired, in the shape of its patch report."""
+    report = json.load(open(path))
+    if not isinstance(report.get("spares"), list) or not isinstance(report.get("signals"), dict):
+        raise ValueError(f"{path}: no list 'spares' or no map 'signals'")
+    used = {}
+    for entry in report["spares"]:
+        if not {"instance", "master", "group", "signal", "output", "inputs"} <= set(entry) \
+                or not isinstance(entry["inputs"], dict) or not entry["inputs"]:
+            raise ValueError(f"{path}: unparsed spare entry {entry}")
+        if entry["instance"] in used:
+            raise ValueError(f"{path}: {entry['instance']} listed twice")
+        for signal in [entry["signal"], *entry["inputs"].values()]:
+            if signal not in report["signals"]:
+                raise ValueError(f"{path}: {entry['instance']} names signal {signal}, which 'signals' lacks")
+        used[entry["instance"]] = {**entry, "output_net": report["signals"][entry["signal"]],
+                                   "input_nets": {pin: report["signals"][signal]
+                                                  for pin, signal in entry["inputs"].items()}}
+    if not used:
+        raise ValueError(f"{path}: no spare listed as used")
+    return used
+
+
 def read_masters(paths):
     if not paths:
         raise ValueError("no LEF given (--lef)")
@@ -276,7 +299,7 @@ class Report:
             print(f"{'pass' if ok else 'FAIL'}  {check:<{width}}  {detail}")
 
 
-def check(design, plan, masters, halo_um):
+def check(design, plan, masters, halo_um, used=None):
     units = design["units"]
     components = design["components"]
     prefix = plan["prefix"]
@@ -425,7 +448,8 @@ def check(design, plan, masters, halo_um):
         group_boxes[group] = (min(known[0], rect[0]), min(known[1], rect[1]), max(known[2], rect[2]), max(known[3], rect[3]))
     group_points = Nearest([(*centre(rect), group) for group, rect in group_boxes.items()])
     type_points = {kind: Nearest([(*centre(boxes[name]), name) for name, k in members_all.items()
-                                  if k == kind and name in boxes]) for kind in kinds}
+                                  if k == kind and name in boxes and (used is None or name not in used)])
+                   for kind in kinds}
     farthest = {kind: 0.0 for kind in kinds}
     reached, blocked = [], []
     for name, comp in sorted(registers.items()):
@@ -465,8 +489,12 @@ def check(design, plan, masters, halo_um):
     def level_net(name):
         return f"{member_group[name]}_{types[spares[name]]['tie']}"
 
+    # Listed spares leave the free-spare rows below and are held to the list
+    # in a row of their own.
+    free = {name: kind for name, kind in spares.items() if used is None or name not in used}
+    qualifier = "" if used is None else "free "
     connected_outputs, wrong_inputs, input_count = [], [], 0
-    for name in sorted(spares):
+    for name in sorted(free):
         master = masters[components[name][0]]
         for pin in signal_pins(master, "OUTPUT"):
             if (name, pin) in pin_nets:
@@ -477,10 +505,10 @@ def check(design, plan, masters, halo_um):
             if nets != [level_net(name)]:
                 wrong_inputs.append(f"{name}/{pin} " + (f"on {' '.join(nets)}" if nets else "open")
                                     + f", wants {level_net(name)}")
-    report.add("outputs", spares and not connected_outputs,
-               f"{plural(len(connected_outputs), 'spare output')} connected", connected_outputs)
+    report.add("outputs", free and not connected_outputs,
+               f"{plural(len(connected_outputs), qualifier + 'spare output')} connected", connected_outputs)
 
-    flops = sorted(name for name in spares if components[name][0].startswith(("SDF", "DFF")))
+    flops = sorted(name for name in free if components[name][0].startswith(("SDF", "DFF")))
     wrong_flops = []
     for name in flops:
         master = masters[components[name][0]]
@@ -496,11 +524,11 @@ def check(design, plan, masters, halo_um):
         if name in design["scan_chain_names"]:
             wrong_flops.append(f"{name} in the SCANCHAINS section")
     report.add("scan", flops and not wrong_flops,
-               f"{len(flops)} spare flops, each with CLK, D, SE and SI on its group's tie net, outputs open, "
-               f"in no chain" if not wrong_flops else f"{len(flops)} spare flops", wrong_flops)
+               f"{len(flops)} {qualifier}spare flops, each with CLK, D, SE and SI on its group's tie net, outputs open, "
+               f"in no chain" if not wrong_flops else f"{len(flops)} {qualifier}spare flops", wrong_flops)
 
-    report.add("inputs", spares and not wrong_inputs,
-               f"{input_count - len(wrong_inputs)} of {input_count} spare inputs on their group's tie net "
+    report.add("inputs", free and not wrong_inputs,
+               f"{input_count - len(wrong_inputs)} of {input_count} {qualifier}spare inputs on their group's tie net "
                f"of the plan's level", wrong_inputs)
 
     wrong_ties = []
@@ -531,10 +559,16 @@ def check(design, plan, masters, halo_um):
                f"{2 * len(groups)} tie nets, each on its tie cell and its group's spares alone"
                if not wrong_ties else f"{2 * len(groups)} tie nets", wrong_ties)
 
+    if used is not None:
+        check_used(report, used, design, components, masters, spares, member_group, tie_nets, pin_nets, level_net, prefix)
+
     # table
     print(f"{plural(len(groups), 'group')} of {plural(len(spares), 'spare')} and {plural(len(tie_cells), 'tie cell')} "
           f"named {prefix}*, {plural(len(registers), 'register')} besides ({len(blocked)} inside placement blockages), "
           f"{plural(len(macros), 'macro')}, {plural(len(placement_rects), 'placement blockage')}")
+    if used is not None:
+        print(f"{plural(len(used), 'spare')} listed as used, {len(free)} free, "
+              f"a type's farthest register measured to its free spares")
     print(f"{'type':<8} {'cell':<22} {'tie':<4} {'each':>4} {'total':>6} {'plan':>6} {'farthest register um':>21}")
     for kind, entry in kinds.items():
         print(f"{kind:<8} {entry['cell']:<22} {entry['tie'] or '-':<4} {entry['count']:>4} {totals[kind]:>6} "
@@ -550,20 +584,70 @@ def check(design, plan, masters, halo_um):
     return report
 
 
+def check_used(report, used, design, components, masters, spares, member_group, tie_nets, pin_nets, level_net, prefix):
+    wrong, wired_inputs = [], 0
+    for name, entry in sorted(used.items()):
+        if name not in spares:
+            wrong.append(f"{name} is no spare of a counted group" if name in components else f"{name} is not in the DEF")
+            continue
+        cell = components[name][0]
+        if cell != entry["master"]:
+            wrong.append(f"{name} is {cell}, listed as {entry['master']}")
+        if member_group[name] != prefix + entry["group"]:
+            wrong.append(f"{name} is in {member_group[name]}, listed in {prefix}{entry['group']}")
+        outputs = signal_pins(masters[cell], "OUTPUT")
+        inputs = signal_pins(masters[cell], "INPUT")
+        unknown = sorted(({entry["output"]} - set(outputs)) | (set(entry["input_nets"]) - set(inputs)))
+        wrong += [f"{name} has no pin {pin} of the listed direction" for pin in unknown]
+
+        # The listed output drives its signal's net and at least one other pin.
+        for pin in outputs:
+            nets = pin_nets.get((name, pin), [])
+            if pin != entry["output"]:
+                if nets:
+                    wrong.append(f"{name}/{pin} on {' '.join(nets)}, not listed")
+            elif nets != [entry["output_net"]] or entry["output_net"] in tie_nets:
+                wrong.append(f"{name}/{pin} " + (f"on {' '.join(nets)}" if nets else "open")
+                             + f", wants {entry['output_net']}")
+            elif len(design["nets"].get(entry["output_net"], [])) < 2:
+                wrong.append(f"{name}/{pin} drives nothing on {entry['output_net']}")
+
+        # Listed inputs sit on their signal's net and the others stay tied.
+        for pin in inputs:
+            nets = pin_nets.get((name, pin), [])
+            wanted = entry["input_nets"].get(pin, level_net(name))
+            if pin in entry["input_nets"]:
+                wired_inputs += 1
+                if wanted in tie_nets:
+                    wrong.append(f"{name}/{pin} listed on tie net {wanted}")
+                    continue
+            if nets != [wanted]:
+                wrong.append(f"{name}/{pin} " + (f"on {' '.join(nets)}" if nets else "open") + f", wants {wanted}")
+        if name in design["scan_chain_names"]:
+            wrong.append(f"{name} in the SCANCHAINS section")
+    bad = {offender.split("/")[0].split()[0] for offender in wrong}
+    report.add("used", not wrong,
+               f"{len(used) - len(bad)} of {plural(len(used), 'listed spare')} on their listed nets "
+               f"({wired_inputs} inputs and {len(used)} outputs listed, the other pins tied or open)",
+               wrong)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, repeatable")
     parser.add_argument("--halo", type=float, required=True, help="macro halo in um")
+    parser.add_argument("--used", help="patch report whose 'spares' may be wired as it lists")
     args = parser.parse_args()
 
     try:
         plan = read_plan(args.plan)
         masters = read_masters(args.lef)
+        used = read_used(args.used) if args.used else None
         design = read_def(args.def_file, plan["prefix"])
         print(f"{args.def_file}: {len(design['components'])} components")
-        report = check(design, plan, masters, args.halo)
+        report = check(design, plan, masters, args.halo, used)
     except (OSError, ValueError, KeyError, DefError) as error:
         print(f"spare check: cannot run: {error}")
         print("spare check: FAIL")
