@@ -489,4 +489,5 @@ include spare/checks.mk
 include metal/layout.mk
 -include metal/checks.mk
 -include metal/masks.mk
+-include metal/checks_spares.mk
 -include tests/formal/center_pivot.mk

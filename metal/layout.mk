@@ -27,7 +27,11 @@ METAL_ENV = FLOW_BUILD=$(METAL_PNR) FLOW_SDC_LAYOUT=$(SPEED_SDC_DIR)/$(TOP)_layo
   FLOW_SDC_FUNC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc FLOW_SDC_SHIFT=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc \
   METAL_START=$(METAL_START).odb METAL_PATCH=$(METAL_PNR)/patch.tcl METAL_SETUP_BUDGET=$(METAL_SETUP_BUDGET)
 
-.PHONY: metal-patch metal-layout metal-gds
+.PHONY: metal-patch metal-layout metal-gds metal-views
+
+# The layout rules stay out of the makes that run the own checks inside
+# release 1.3's build (METAL_RULES=0), as for release 1.4.
+ifneq ($(METAL_RULES),0)
 
 $(METAL_NETLIST): $(METAL_SRC)/design.json
 	$(METAL_MAKE) synth
@@ -75,3 +79,57 @@ $(METAL_PNR)/$(TOP).gds: $(STAMPS)/metal_gds.sha256 | $(METAL_PNR)/8_finish.odb
 metal-gds: spare-gds
 	$(MAKE) --no-print-directory metal-layout
 	$(MAKE) --no-print-directory $(METAL_PNR)/$(TOP).gds
+
+endif
+
+metal-views: metal-gds
+	$(SPEED_MAKE) views VIEW_LAYOUT=$(METAL_PNR)
+
+# Sign-off of release 1.4.1 and the own checks on its layout: release 1.4's,
+# with the spare check allowing the used spares, the 1.4.1 inventory, the
+# mask list against 1.4's GDS and the configuration run with the crop cases
+# on the final netlist
+METAL_CHECKS := $(LAYOUT_CHECKS) macro-clocks stall-report gatesim-final metal-gatesim-crop formal-row-level \
+  metal-check-spares check-metal-spare-inventory metal-mask-check
+METAL_CHECK_VARS = SPARE_RULES=0 METAL_RULES=0 SPARE_DIR=$(SPARE_DIR) SPARE_PNR=$(SPARE_PNR) METAL_DIR=$(METAL_DIR) \
+  METAL_PNR=$(METAL_PNR) METAL_SRC=$(METAL_SRC) FORMAL_DIR=$(METAL_DIR)/formal OWN_LAYOUT=$(METAL_PNR)/8_finish.def \
+  OWN_LOGS=$(METAL_PNR)/logs SCAN_TRACE_OPTIONS="--gated-macros --spare-prefix spare_" \
+  SCAN_CHAIN_OPTIONS="--spare-prefix spare_" SCAN_DIR=$(METAL_DIR)/scan XCHECK_DIR=$(METAL_DIR)/xcheck \
+  STALL_LAYOUT=$(METAL_PNR)/8_finish.odb STALL_SPEF=$(BUILD)/signoff/palmela_ofe_metal/parasitics/SS.spef \
+  STALL_REPORT=$(METAL_PNR)/stall_report.txt STALL_SDC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc \
+  STALL_SHIFT_SDC=$(SPEED_SDC_DIR)/$(TOP)_shift.sdc GATESIM_FINAL_NETLIST=$(METAL_PNR)/8_finish.v \
+  GATESIM_FINAL_DIR=$(METAL_DIR)/gatesim_final GATESIM_FINAL_DESIGN=$(METAL_SRC)/design.json \
+  GATESIM_FINAL_BENCH=$(METAL_SRC)/tb/ofe_tb.sv
+metal-signoff-steps: $(METAL_SRC)/design.json
+	$(SPEED_MAKE) signoff-steps SIGNOFF_CONFIG=$(METAL_CONFIG) SIGNOFF_STEPS=$(METAL_DIR)/signoff_steps \
+	  SIGNOFF_CHECKS="$(METAL_CHECKS)" SIGNOFF_NETLIST=$(METAL_PNR)/8_finish.v $(METAL_CHECK_VARS)
+
+# Configuration run, with the crop cases, on the final netlist at 830 ps
+metal-gatesim-crop:
+	$(MAKE) --no-print-directory gatesim-final GATESIM_FINAL_TEST=config GATESIM_FINAL_DIR=$(METAL_DIR)/gatesim_crop
+
+# The own checks alone, for work between layouts; METAL_OWN_CHECKS picks some
+METAL_OWN_CHECKS ?= $(METAL_CHECKS)
+metal-own-checks: $(METAL_SRC)/design.json
+	@failed=""; for step in $(METAL_OWN_CHECKS); do \
+	  $(SPEED_MAKE) $$step SCAN_NETLIST=$(METAL_PNR)/8_finish.v XCHECK_NETLIST=$(METAL_PNR)/8_finish.v $(METAL_CHECK_VARS) \
+	    || failed="$$failed $$step"; \
+	done; test -z "$$failed" || { echo "metal-own-checks failed:$$failed"; exit 1; }
+.PHONY: metal-signoff-steps metal-own-checks metal-gatesim-crop
+
+# Sources and bench of release 1.4.1, on its copy
+ci-signoff-metal: $(METAL_SRC)/design.json
+	signoff run $(METAL_CONFIG) --only design,bench --out $(BUILD)/signoff/metal_function
+.PHONY: ci-signoff-metal
+
+# Pictures of the layout, whole and round the change, with the used spares,
+# the free ones and the nets that the change routed marked
+METAL_PICTURE_WINDOW := 15 0 60 55
+$(METAL_PNR)/layout_1v4v1.png: $(METAL_PNR)/8_finish.def $(METAL_PNR)/rerouted_nets.txt flow/metal/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ZOOM_PNG=$(abspath $(@:.png=_zoom.png)) PICTURE_WINDOW="$(METAL_PICTURE_WINDOW)" \
+	PICTURE_USED="$$(python3 -c 'import json, sys; print(" ".join(s["instance"] for s in json.load(open(sys.argv[1]))["spares"]))' $(METAL_PNR)/patch.json)" \
+	PICTURE_NETS="$$(awk '$$1 == "rerouted" {print $$2}' $(METAL_PNR)/rerouted_nets.txt) \
+	  $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["new_nets"]))' $(METAL_PNR)/patch.json)" \
+	  $(VIEWER) flow/metal/picture.tcl > $(METAL_PNR)/logs/picture_1v4v1.log 2>&1 || { tail -20 $(METAL_PNR)/logs/picture_1v4v1.log; exit 1; }
+metal-picture: $(METAL_PNR)/layout_1v4v1.png
+.PHONY: metal-picture
