@@ -257,7 +257,8 @@ include tests/formal/row_level.mk
 # its netlist, the early sign-off and the floorplan. Each step's verdict is
 # counted, and the last line says how many passed.
 SIGNOFF_CONFIG := signoff/palmela_ofe.toml
-CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close formal-row-level spare-check-test spare-spec
+CI_STEPS := ci-signoff-function ci-flow equiv ci-signoff-early ci-signoff-eco ci-signoff-gating ci-signoff-speed released-check-test unit-macro-gate unit-macro-gate-broken unit-macro-hold formal-slot-close formal-row-level spare-check-test spare-spec \
+  ci-signoff-metal metal-crop-check formal-center-pivot mask-check-test metal-spare-check-test
 CI_LOG := $(BUILD)/ci
 
 ci-signoff-function:
@@ -487,7 +488,7 @@ include speed/layout.mk
 include spare/layout.mk
 include spare/checks.mk
 include metal/layout.mk
--include metal/checks.mk
--include metal/masks.mk
--include metal/checks_spares.mk
--include tests/formal/center_pivot.mk
+include metal/checks.mk
+include metal/masks.mk
+include metal/checks_spares.mk
+include tests/formal/center_pivot.mk

@@ -4,6 +4,8 @@
 # wires and vias, every cell where it was.
 
 METAL_PNR := $(METAL_DIR)/pnr
+# make signoff and signoff-all take release 1.4.1
+METAL_RELEASE := 1
 METAL_CONFIG := signoff/palmela_ofe_metal.toml
 METAL_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(METAL_SRC)/design.json 2>/dev/null)
