@@ -135,3 +135,19 @@ $(METAL_PNR)/layout_1v4v1.png: $(METAL_PNR)/8_finish.def $(METAL_PNR)/rerouted_n
 	  $(VIEWER) flow/metal/picture.tcl > $(METAL_PNR)/logs/picture_1v4v1.log 2>&1 || { tail -20 $(METAL_PNR)/logs/picture_1v4v1.log; exit 1; }
 metal-picture: $(METAL_PNR)/layout_1v4v1.png
 .PHONY: metal-picture
+
+# The new logic's paths on sign-off's parasitics: setup at SS, hold at FF,
+# and hold at the registers of 1.4's worst hold endpoint beside the change
+METAL_PATHS_SPEF_DIR ?= $(BUILD)/signoff/palmela_ofe_metal/parasitics
+METAL_PATHS_WATCH := u_segment.cur10_q\[84\]*
+metal-paths:
+	@test -f $(METAL_PNR)/patch.json || { echo "$@: no $(METAL_PNR)/patch.json: FAIL"; exit 1; }
+	@failed=0; for corner in SS FF; do \
+	  METAL_PATHS_CORNER=$$corner METAL_PATHS_LAYOUT=$(METAL_PNR)/8_finish.odb METAL_PATHS_SPEF=$(METAL_PATHS_SPEF_DIR)/$$corner.spef \
+	  METAL_PATHS_REPORT=$(METAL_PNR)/paths_$$corner.txt METAL_PATHS_WATCH='$(METAL_PATHS_WATCH)' \
+	  METAL_PATHS_NETS="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["new_nets"]))' $(METAL_PNR)/patch.json)" \
+	  FLOW_SDC_FUNC=$(SPEED_SDC_DIR)/$(TOP)_func.sdc FLOW_BUILD=$(METAL_PNR) \
+	    $(PNR) scripts/metal_paths.tcl > $(METAL_PNR)/logs/paths_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(metal|watched)' $(METAL_PNR)/logs/paths_$$corner.log || tail -5 $(METAL_PNR)/logs/paths_$$corner.log; \
+	done; exit $$failed
+.PHONY: metal-paths
