@@ -50,6 +50,23 @@ palmela_ofe_gating,setup_slack_ns,0.031255
 palmela_ofe_gating,synth_cells,56601
 palmela_ofe_gating,timed_endpoints,73821
 palmela_ofe_gating,wire_length_um,844196
+palmela_ofe_metal,bench_cycles_per_pixel,8
+palmela_ofe_metal,bench_cycles_per_pixel_l0,8
+palmela_ofe_metal,bench_cycles_per_pixel_l1,8
+palmela_ofe_metal,bench_cycles_per_pixel_l2,8
+palmela_ofe_metal,cell_area_um2,12033.2
+palmela_ofe_metal,core_area_um2,54442
+palmela_ofe_metal,die_area_um2,55475.9
+palmela_ofe_metal,excepted_endpoints,213
+palmela_ofe_metal,exceptions,18
+palmela_ofe_metal,hold_slack_ns,0.001025
+palmela_ofe_metal,max_delays_ns,18.7499
+palmela_ofe_metal,period_ns,0.8333
+palmela_ofe_metal,power_mw,78.2288
+palmela_ofe_metal,setup_slack_ns,0.010349
+palmela_ofe_metal,synth_cells,56750
+palmela_ofe_metal,timed_endpoints,73872
+palmela_ofe_metal,wire_length_um,887407
 palmela_ofe_spare,bench_cycles_per_pixel,8
 palmela_ofe_spare,bench_cycles_per_pixel_l0,8
 palmela_ofe_spare,bench_cycles_per_pixel_l1,8
