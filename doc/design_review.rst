@@ -452,3 +452,74 @@ its Liberty views.
        modes before the release run, and a miss is mended at its cause on
        the routed database.
      - sign-off ``slack``; the views' timing reports at TT
+
+Release 1.4.1 metal-only fix
+----------------------------
+
+These cases came from a review of the plan of release 1.4.1 (the roll term's
+pivot row from the ``ROWS`` register, made with release 1.4's spares) before
+the patch was derived. The timing estimates were taken from the Liberty
+tables and release 1.4's final layout; the Id is the plan's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The path from ``center_row_q`` to ``multiplier_one_q`` is single-cycle.
+       A five-bit ripple of one FAx1 a group across five groups, about 84 um
+       of carry wire, then the sign back north to the OR2 beside the row
+       flops and south again through the load logic, estimates at about
+       -120 ps at SS, and a metal-only change cannot upsize a cell.
+     - high
+     - The new path must keep +50 ps of setup at SS on the layout tool's
+       timer at the stage and positive slack on sign-off's parasitics. The
+       spares come from the groups along the path: the borrow chain of
+       AOI21, OAI21, AOI22 and OAI22 cells and the northern sums in
+       ``spare_g01_01`` beside the row flops, the other sums in
+       ``spare_g01_00`` and ``spare_g00_00`` beside the multiplier.
+     - the metal stage's path report (+151.5 ps, run 23's layout) and
+       ``make metal-paths`` on sign-off's parasitics (+165.9 ps setup at SS,
+       +62.9 ps hold at FF); sign-off ``slack`` (runs 23 and 25)
+   * - R24
+     - Sign-off allows twelve bench runs and the 1.3 copy already has
+       twelve, so a separate crop run fails the design check of 1.4.1 and
+       CI.
+     - high
+     - The crop cases join the configuration run, and the crop check names
+       that run.
+     - sign-off ``design`` and ``bench`` on 1.4.1 (run 24, CI step
+       ``ci-signoff-metal``); ``make metal-crop-check`` (PASS on 1.4.1's RTL,
+       FAIL on a flow word on 1.4's)
+   * - R25
+     - Two sign-off steps at once hold 35 to 39 GiB of the 47 GiB machine,
+       and six releases' ``make signoff`` takes over four hours, which with
+       the 1.4.1 work does not fit a session. Under make -j2 the 1.4.1 stage
+       could also build 1.4 beside ``spare-gds``.
+     - medium
+     - ``make signoff`` rebuilds every layout, checks every earlier
+       release's final DEF, netlist, configuration, SDCs and design file
+       against ``signoff/released.sha256``, runs every release's own checks
+       and the command on the newest release alone; ``make signoff-all``
+       runs the command on every release. ``metal-gds`` waits for
+       ``spare-gds``.
+     - ``make released-check-test`` (a changed configuration file fails);
+       the ``make signoff`` record in the README
+   * - R26
+     - The plan's list of pins to move was wrong: bit 1 reaches the load
+       logic through an inverter into an AO332, bit 4 through an OA331
+       beside the row flops, and the AO332 taken for the sign gives
+       ``y >= 24`` into an OR2 there. The inverters on ``center_row_q`` also
+       feed its own load muxes.
+     - low
+     - ``scripts/metal_patch.py`` derives the pins from the netlist (nine
+       pins of six gates), cuts only the pins inside the multiplier's cone,
+       leaves the inverters' inputs, and checks each rewired gate and the
+       whole netlist against the resynthesized patched RTL.
+     - sign-off ``equiv`` (runs 23 and 25); the crop cases on the final
+       netlist (``make metal-gatesim-crop``)

@@ -943,3 +943,54 @@ Test
 The spares are in no scan chain and their outputs drive nothing, so scan test
 neither covers nor needs them. Their inputs are constant, so they draw
 leakage alone, about 2.2 uW at TT for all groups.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 has the ports, pins, outline, placement, clock tree, timing
+and views of release 1.4, and one change of function: the roll term of the
+L2 window centre pivots on ``floor(ROWS / 2)`` in place of row 24. Take the
+views again from the 1.4.1 layout (``make metal-views`` writes them to
+``build/metal/pnr/views``); their arcs equal 1.4's within a fraction of a
+picosecond.
+
+Cropped frames
+~~~~~~~~~~~~~~
+
+With ``ROWS`` = 48 nothing changes. With a crop, each L2 centre moves
+against 1.4 by ``rz * GAIN_ROLL * (24 - floor(ROWS / 2)) / 4096`` pixels in x
+before the clamp, so a system that compensated the old pivot in software
+must drop that compensation. For example, at ``ROWS`` = 32, ``GAIN_ROLL`` =
+1024 and ``rz`` = 8, the centre moves 16 pixels. The pivot is taken from the
+frame register at the row's first beat, so a ``ROWS`` write applies from the
+next frame beat on, as the gains do. With ``ROWS`` = 1 the only L2 row is
+row 0 and the pivot is row 0, so the roll term is zero.
+
+Spares after 1.4.1
+~~~~~~~~~~~~~~~~~~
+
+``metal/inventory.tsv`` is 1.4's inventory with the use of each spare: free,
+or used with the signal it gives and its output net. It is written from the
+final DEF and ``build/metal/pnr/patch.json`` by ``make metal-spare-inventory``
+and compared by ``make check-metal-spare-inventory``. 20 spares are used, in
+``spare_g01_01`` (13), ``spare_g01_02`` (3), ``spare_g01_00`` (3) and
+``spare_g00_00`` (1); 1,560 are free. ``spare_g01_01`` has no free spare left
+on its tie-high net, so a further fix near ``u_ingest.center_row_q`` takes
+its NAND, NOR, AOI and OAI cells from ``spare_g02_01`` or ``spare_g01_02``.
+
+The next metal fix can follow this one:
+
+1. Resynthesize the patched RTL with the release's settings and run
+   ``scripts/metal_patch.py`` with a plan of its own: it finds the changed
+   register inputs, the pins where the old logic must be cut, checks each
+   spare's function and each rewired gate, and compares the patched netlist
+   with the new one at every register input.
+2. Run the metal stage (``flow/metal/1_metal.tcl``) on the newest final
+   database with the new patch; it refuses a cell that moves and a new path
+   below its setup budget at SS.
+3. Sign off with ``[frozen]`` against the newest final DEF, ``base_layers``
+   kept and the unchanged layers listed, and run ``make metal-mask-check``
+   against the GDS before.
+
+The spare check (``make metal-check-spares``) takes the patch report and
+holds every unused spare to 1.4's ties.

@@ -1,6 +1,64 @@
 Palmela-OFE release notes
 =========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 fixes the roll term of the L2 window centre for cropped
+frames. The centre took its roll term as ``rz * GAIN_ROLL * (y - 24)``, with
+24 the middle of a full 48-row L2 frame, so with ``ROWS`` below 48 (the
+2,048 fps mode's centred crop) every row was taken about ``24 - ROWS / 2``
+rows off the optical axis: 8 rows at ``ROWS`` = 32, 16 pixels of centre with
+``GAIN_ROLL`` = 1024 and ``rz`` = 8. Release 1.4.1 pivots on
+``floor(ROWS / 2)``, with ``ROWS`` the frame register that applies to the
+row's first beat, as for the gains. At ``ROWS`` = 48 its function is 1.4's
+exactly. Ports, pins, registers, clocks, constraints, configuration
+addresses and every target are 1.4's.
+
+It is a metal-only change on release 1.4's final database: 20 of 1.4's
+spare cells and nine pins of 1.4's gates are rewired, 20 nets are new and 28
+of 1.4's are routed again, and every cell of 1.4, fill included, stays where
+it was. Twelve masks changed, V1 to M7; M1, the base layers and the power
+layers V7 to M9 are 1.4's. The new paths keep +165.9 ps of setup at SS and
++62.9 ps of hold at FF on sign-off's parasitics, and the block's figures are
+1.4's: setup +10.35 ps at SS, hold +1.03 ps at FF, power 78.229 mW at TT on
+the workload at 830 ps. See ``runs/r18_metal_1v4v1.rst``.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, model, bench cases and specification of 1.4.1, as patches to
+       1.3's copy (which 1.4 keeps)
+     - ``metal/*.patch``; ``make metal-src`` writes ``build/metal/src``
+   * - patch of the netlist: the spares and the pins they drive
+     - ``metal/plan.json``, ``scripts/metal_patch.py``
+   * - layout: the metal stage and the finish on 1.4's final database
+     - ``flow/metal/``, ``metal/layout.mk``, in ``build/metal``
+   * - crop check, centre proof, mask list, spare check and inventory
+     - ``metal/checks.mk``, ``tests/formal/center_pivot.*``,
+       ``scripts/mask_diff.py`` and ``metal/masks.mk``,
+       ``metal/checks_spares.mk`` and ``metal/inventory.tsv``
+   * - hand-off views of the 1.4.1 layout
+     - ``make metal-views``, in ``build/metal/pnr/views``
+   * - sign-off configuration, frozen against 1.4's final DEF with
+       ``base_layers`` and the unchanged layers, with the period, power and
+       size goals
+     - ``signoff/palmela_ofe_metal.toml``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.4 stand. The AO332 that gave ``y >= 24`` stays on the layout,
+inputs connected, and drives nothing. Group ``spare_g01_01``, beside the row
+registers, has 7 spares left. The gyro run of the bench sends one-row frames,
+whose pivot is now row 0, so it no longer checks ``rz`` there; the workload,
+rounding, stall and configuration runs still do.
+
 Release 1.4
 -----------
 

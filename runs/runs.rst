@@ -324,3 +324,31 @@ record of run 8.
      - 2,080
      - 55.8%
      - r17_spare_1v4.rst
+   * - 23
+     - release 1.4.1: 20 spares and 9 pins of 1.4 rewired on 1.4's final
+       database, 48 nets routed (f88b331); ``signoff run --record --only``
+       the layout checks, all passed, ``goals`` failed on the bench figures
+       that it did not run
+     - +10.35
+     - 0
+     - +1.03 (FF)
+     - not rerun (no placement change)
+     - 0
+     - 12,207
+     - 76,336
+     - 2,080
+     - 55.8%
+     - r18_metal_1v4v1.rst
+   * - 24
+     - release 1.4.1: ``signoff run --record --only design,bench`` on the
+       1.4.1 copy of 4dc2924's sources, 8 cycles a pixel at each level
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r18_metal_1v4v1.rst
