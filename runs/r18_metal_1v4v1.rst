@@ -194,15 +194,27 @@ Sign-off
 Run 23 (``signoff run --record --only`` the layout checks and the goals)
 passed every check it ran and failed ``goals`` only on the four bench
 figures, which it had not measured; run 24 (``--record --only design,bench``)
-recorded them. Run 25 is the release run.
+recorded them. Run 25, ``signoff run signoff/palmela_ofe_metal.toml
+--release`` on the same layout with the record of 1e65da0, passed every
+check in 36 minutes at ``-j 8``, with the figures of run 23:
 
 .. code-block:: text
 
-    PASS  frozen       14 of 14 items passed, 272 s
-    PASS  equiv        6 of 6 items passed, 276 s
-    PASS  slack        36 of 36 items passed, 389 s
-    PASS  routing      6 of 6 items passed, 752 s
-    PASS  power        4 of 4 items passed, 866 s
+    PASS  equiv        6 of 6 items passed, 328 s
+    PASS  frozen       14 of 14 items passed, 475 s
+    PASS  slack        36 of 36 items passed, 535 s
+    PASS  mutants      2 of 2 items passed, 1566 s
+    PASS  gatesim      24 of 24 items passed, 1698 s
+    PASS  drc          3 of 3 items passed, 2152 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS palmela_ofe_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+DRC ran on 116 of the die's 580 windows (``scripts/drc_windows.py``), 8 of
+them among the 10 windows of x 20 to 40 um, y 0 to 50 um that hold the
+change. The stall path report on run 25's parasitics gives +274.8 ps into
+``stall_q`` and +105.7 ps out of it (1.4: +275.3, +105.7), with no exception
+on it, and ``make metal-paths`` on them gives the figures of run 23.
 
 Function
 --------

@@ -352,3 +352,16 @@ record of run 8.
      -
      -
      - r18_metal_1v4v1.rst
+   * - 25
+     - release 1.4.1: ``signoff run --release`` on the run-23 layout with the
+       record of 1e65da0, SIGNOFF PASS (30 passed, release true)
+     - +10.35
+     - 0
+     - +1.03 (FF)
+     - not rerun
+     - 0
+     - 12,207
+     - 76,336
+     - 2,080
+     - 55.8%
+     - r18_metal_1v4v1.rst
