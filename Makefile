@@ -160,7 +160,7 @@ $(VIEW_DIR)/reports/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib scripts/liberty_arcs
 	  status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # The release layouts' views follow release 1.0's
-MORE_VIEWS ?= eco-views gating-views speed-views spare-views
+MORE_VIEWS ?= eco-views gating-views speed-views spare-views metal-views
 views: $(VIEW_FILES) $(LIBERTY_CHECKS)
 	@ls -l $(VIEW_FILES)
 ifeq ($(VIEW_LAYOUT),$(PNR_DIR))

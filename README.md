@@ -7,8 +7,9 @@ in rolling-shutter row order, correlates each pixel with an 8 x 8 window of
 previous-frame features centred by gyro prediction at the coarsest level and by
 the coarser result below it, and sends one 32-bit flow word a pixel (half-pixel
 x and y, and the peak correlation). It is one flat ASAP7 block, `palmela_ofe`,
-at 1.125 GHz with ten SRAM macros, at 1.2 GHz in release 1.3, and with spare
-cells for metal-only changes in release 1.4.
+at 1.125 GHz with ten SRAM macros, at 1.2 GHz in release 1.3, with spare
+cells for metal-only changes in release 1.4, and with the first such change,
+the roll pivot of cropped frames, in release 1.4.1.
 
 ![placed layout: cell density in green, SRAM macros in blue, the TSV keep-out in purple, pins on the west, south and east edges](runs/layout_placed.png)
 
@@ -21,11 +22,18 @@ cells for metal-only changes in release 1.4.
 | 1.2 | function of 1.1, SRAM and register clock gating, 74.3 mW in place of 100.2 | the flow of `flow/` anew on 1.1's sources with the patches of `gating/`, two stages of its own in `flow/gating/` | `signoff/palmela_ofe_gating.toml` |
 | 1.3 | RTL of 1.2 at 1,200 MHz (833.3 ps), for the 2,048 fps mode | the flow of `flow/` anew on 1.2's sources with the patch of `speed/` and the constraints of `constraints/speed/`, its clock tree stage in `flow/speed/` | `signoff/palmela_ofe_speed.toml` |
 | 1.4 | 1.3 with 79 groups of spare cells, the base for metal-only changes | a stage on 1.3's routed database (`spare/`, `flow/spare/`, `scripts/spare_plan.py`), then 1.3's fill and finish | `signoff/palmela_ofe_spare.toml` |
+| 1.4.1 | roll term pivoted on `floor(ROWS / 2)` in place of row 24, for cropped frames | a metal-only change on 1.4's final database with 20 of its spares (`metal/`, `flow/metal/`, `scripts/metal_patch.py`) | `signoff/palmela_ofe_metal.toml` |
 
 Each release follows the one before, and nothing else of the block changed
-(see `doc/release_notes.rst`). `make signoff` builds all five, checks that the
-final DEF and netlist of every released layout are those released
-(`signoff/released.sha256`), and signs off all five.
+(see `doc/release_notes.rst`). `make signoff` builds all six layouts, checks
+that the final DEF and netlist of every earlier release, and the sign-off
+configuration, SDCs and design file that its sign-off read, are those
+released (`signoff/released.sha256`), runs every release's own checks, and
+runs the sign-off command on the newest release (1.4.1). An earlier
+release's sign-off stands on its release run (runs 11, 13, 17, 20 and 22):
+inputs equal to those it was signed off with repeat that verdict, and a
+change to any of them fails the released check. `make signoff-all` also runs
+the command on every release, two at a time.
 
 ## Targets and results of release 1.0
 
@@ -161,32 +169,50 @@ specification of the 1.4 copy (Spare cells) and listed in
 | global routing overflow, routed afresh | record | 468 tracks, 413 in the window x 160 to 200 um, y 60 to 120 um (1.3 the same way: 434, 378); detailed routing clean | `make spare-congestion` |
 | DRC | clean | 0 violations in the default draw | sign-off `drc` |
 
+## Results of release 1.4.1
+
+Figures come from run 23, `signoff run signoff/palmela_ofe_metal.toml
+--record --only` the layout checks on the 1.4.1 layout of commit f88b331
+(every check that it ran passed), run 24, `--record --only design,bench` on
+the sources of 4dc2924, and run 25, `signoff run
+signoff/palmela_ofe_metal.toml --release` on the same layout with that
+record (commit 1e65da0), which gave SIGNOFF PASS (30 passed, release true)
+and the same figures, and from the own checks on that
+layout (`runs/r18_metal_1v4v1.rst`). The change and its function are given in
+the specification of the 1.4.1 copy (Release 1.4.1), written by `make
+metal-src`; `runs/layout_1v4v1.png` and `runs/layout_1v4v1_zoom.png` show the
+used spares and the routed nets.
+
+| Target | Limit | Measured (release 1.4.1) | Source |
+|---|---|---|---|
+| core clock, SS, 5% OCV | 0.8333 ns (goal period_ns at most 0.8334) | +10.35 ps setup at SS, as 1.4 (run 23) | sign-off `slack`, `goals` |
+| hold at SS, TT and FF, both modes | 0 | +1.03 ps at FF, +5.87 TT, +7.08 SS (1.4: +1.03, +5.87, +6.71) (run 23) | sign-off `slack` |
+| new paths, setup at SS | +50 ps at the stage, positive on sign-off's parasitics | +151.5 ps at the stage; +165.9 ps on run 23's parasitics, hold +62.9 ps at FF | `flow/metal/1_metal.tcl`, `make metal-paths` |
+| power at the workload, TT, at 830 ps | at most 78.3 mW (goal) | 78.229 mW, leakage 1.441 mW (1.4: 78.228) (run 23) | sign-off `power`, `goals` |
+| frozen against 1.4: base layers, placement, clock tree, ports, pins, pin order, outline, and V0, V7, M8, V8, M9, V9, Pad | no change | 0 cells added, removed, moved or resized, 48 nets new or rerouted (goals 0, 0, 0, 0, 48), 14 of 14 items (run 23) | sign-off `frozen`, `goals` |
+| masks | nothing below M1, nor V7, M8, V8, M9 | 12 changed: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; 1.3 against 1.4 fails on the base layers as it must | `make metal-mask-check`, `mask-check-base` |
+| equivalence with the resynthesized patched RTL | pass | pass (run 23) | sign-off `equiv` |
+| crop cases | pass on 1.4.1, fail on 1.4 | configuration run: BENCH PASS on 1.4.1's RTL and final netlist at 830 ps, BENCH FAIL on a flow word on 1.4's RTL | `make metal-crop-check`, `metal-gatesim-crop` |
+| `ofe_center` at `ROWS` = 48 | equal to 1.4's | proved by k-induction; a difference at `ROWS` = 32 covered; three broken copies fail | `make formal-center-pivot` |
+| cycles per pixel, workload on the final netlist | 8, bit-exact | 8 at each level (run 24), 8.000 and BENCH PASS at 830 ps | bench, `make gatesim-final` |
+| spares | used ones listed, the rest as in 1.4 | 20 used in 4 groups, 1,560 free; 15 of 15 items; inventory equal | `make metal-check-spares`, `check-metal-spare-inventory` |
+| core clock skew, SLVT share, utilization, scan, four-state, SRAM clocks | as 1.4 | 62.1 ps SS, 40.2 ps FF; 13.2%; 55.8%; 16 chains traced and shifted; pass; pass at SS, TT, FF | own checks |
+| hand-off views | written, Liberty within 2% of flat timing | 32 of 32 arcs at SS and FF | `make metal-views` |
+
 ## Status
 
-Release 1.4 is **signed off**: on run 22, `signoff run
-signoff/palmela_ofe_spare.toml --release` gave SIGNOFF PASS (30 passed,
-release true) on the layout of d2f6ad7 with the record of 2740efb, and every
-own check of 1.4 passed on that layout (`runs/r17_spare_1v4.rst`). A first
-1.4 layout of 64 groups failed our spare check (cells legalised into the
-soft blockages, four registers just beyond the reach) and was replaced.
-Releases 1.0 (run 11), 1.1 (run 13), 1.2 (run 17) and 1.3 (run 20) stay
+Release 1.4.1 is **signed off**: on run 25, `signoff run
+signoff/palmela_ofe_metal.toml --release` gave SIGNOFF PASS (30 passed,
+release true) on the layout of f88b331 with the record of 1e65da0, and every
+own check of 1.4.1 passed on that layout (`runs/r18_metal_1v4v1.rst`). Its
+DRC sample covered 8 of the 10 windows round the change. Releases 1.0
+(run 11), 1.1 (run 13), 1.2 (run 17), 1.3 (run 20) and 1.4 (run 22) stay
 signed off. `signoff/pending` is empty.
 
-`make signoff` of every release has still not completed in one run that we
-saw. A clean clone of 2b6167b (the target for four releases, before 1.4) ran
-`make signoff THREADS=8 SIGNOFF_JOBS=1` with an empty HOME from 15:28, beside
-our 1.4 runs. It rebuilt the four layouts and found all eight released files
-equal to `signoff/released.sha256` by 15:56, and gave SIGNOFF PASS with every
-own step for 1.0 (29 passed, 8 of 8 steps, 15:56 to 16:50, peak 15.7 GiB),
-1.1 (30 passed, 7 of 7, to 17:39, peak 19.3 GiB) and 1.2 (30 passed, 11 of
-11, to 18:56, peak 17.4 GiB). 1.3's step started at 18:56 and had not ended
-when we stopped the run at 19:24 to land (17 checks of the command passed,
-none failed); 1.3 passed every check in its
-release run (run 20). With one step at a time the run needs about four
-hours, so two at a time (the default) is the way to run it. The target now
-also builds 1.4 and runs its step (the release run and `make
-spare-own-checks`, which all passed on the 1.4 layout, are its parts); it
-has not run as a whole. See `runs/r17_spare_1v4.rst`.
+`make signoff` now runs the sign-off command on 1.4.1 alone and the own
+checks of every release (`runs/r18_metal_1v4v1.rst`, plan review R25).
+The new target has not yet run as a whole; its structure was tried with
+`make -n` and its own-checks-only step on a single check.
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
@@ -210,8 +236,8 @@ Open or thin:
   above `u_ring_mem[5]` between the spare groups at its ends; detailed
   routing of 1.4 is clean (`runs/r17_spare_1v4.rst`).
 - Hold at FF has 1.4 ps in hand, and the skew check 3.4 ps, in 1.0 and 1.1;
-  in 1.2, 2.8 ps and 4.2 ps; in 1.3 and 1.4, 1.0 ps and 17.9 ps. Power is
-  0.08 mW under its goal in 1.3 and 0.07 mW in 1.4.
+  in 1.2, 2.8 ps and 4.2 ps; in 1.3, 1.4 and 1.4.1, 1.0 ps and 17.9 ps.
+  Power is 0.08 mW under its goal in 1.3 and 0.07 mW in 1.4 and 1.4.1.
   The layout tool's extraction reads hold 4.1 ps better than sign-off's, which
   the post-route hold margin of 5 ps covers. Setup at SS has 5.7 ps in 1.1
   against 8.4 in 1.0, on the same input path.
@@ -231,7 +257,7 @@ Open or thin:
   for the other 17,200. The spare flops are in no scan chain, so a fix that
   uses one loses scan test of that bit unless it is stitched in
   (integration notes, Release 1.4).
-- In 1.2, 1.3 and 1.4, sign-off's mutant draw leaves three survivors (14, 19,
+- In 1.2, 1.3, 1.4 and 1.4.1, sign-off's mutant draw leaves three survivors (14, 19,
   22), each listed with its reason in `tb/README.rst`; the wrapper bench
   catches 19, and `make formal-row-level` proves that 22 cannot reach a port
   (the step from its two miters to the chip is an argument).
@@ -240,6 +266,22 @@ Open or thin:
   router reports no violation on either whole layout.
 - The macros' timing is typical only, so every figure on an SRAM path is an
   estimate, as is power.
+- Release 1.4.1: sign-off's mutant draw puts no mutant in the new pivot
+  logic. Six further draws on the 1.4.1 copy (seeds 2 to 7, not sign-off's)
+  hit it once, and the configuration run caught it; they also left 3 to 7
+  survivors each in logic that 1.3 already had (numbers in
+  `runs/r18_metal_1v4v1.rst`), and seed 7 stays below the 85% bar. No better test has
+  been written for those yet.
+- Release 1.4.1: the gyro run sends one-row frames, whose pivot is now row
+  0, so it no longer checks `rz`; the workload, rounding, stall and
+  configuration runs do. The AO332 that gave `y >= 24` stays on the layout,
+  inputs connected, driving nothing. `spare_g01_01` has 7 spares left, none
+  on its tie-high net. The crop check's first failure on 1.4's RTL is an
+  older configuration case whose centre moved with the pivot, not a crop
+  row.
+- `scripts/stall_report.tcl` times the stall path without setting the clocks
+  propagated, so its slacks (every release) are with ideal clocks; sign-off's
+  `slack` times the same paths with the built tree and passes.
 
 ## Layout of the repository
 
@@ -255,6 +297,7 @@ Open or thin:
 | `gating/`, `flow/gating/` | release 1.2: patches to the 1.1 sources, make rules, and its floorplan and clock tree stages |
 | `speed/`, `flow/speed/`, `constraints/speed/` | release 1.3: the specification patch on the 1.2 sources, make rules, its clock tree stage and picture, its constraints at 833.3 ps |
 | `spare/`, `flow/spare/` | release 1.4: the spare plan and the specification patch, make rules and checks, the inventory, and the spare and finish stages on the 1.3 database |
+| `metal/`, `flow/metal/` | release 1.4.1: the patches to the 1.3 sources, the spare plan of the change, make rules and checks, the inventory, and the metal and finish stages on the 1.4 database |
 | `tools/` | how each EDA tool is called, the synthesis script, tool versions (see `tools/README.rst`) |
 | `scripts/` | own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items (`signoff/pending`) |
@@ -272,29 +315,40 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants),
 the flow from RTL through placement with its own checks of constraints,
 macros, supplies and floorplan, the equivalence of the placed netlist with
 the RTL, sign-off's early check on the placed layout, sign-off's design and
-bench checks of the release 1.1, 1.2 and 1.3 sources, the test of the
-released-layout check (`released-check-test`), the unit tests of the SRAM
+bench checks of the release 1.1, 1.2, 1.3 and 1.4.1 sources, the test of the
+released check (`released-check-test`), the unit tests of the SRAM
 clock gates (`unit-macro-gate`, `unit-macro-gate-broken`, `unit-macro-hold`),
 the formal checks of mutants 108 and 22 (`formal-slot-close`,
 `formal-row-level`), the spare check on its passing and failing cases
-(`spare-check-test`) and the 1.4 specification patch (`spare-spec`).
-`make signoff` rebuilds every stage of release 1.0 from
-a clean checkout to GDS, the release 1.1 ECO on it, the 1.2 and 1.3
-layouts beside them and the 1.4 spares on 1.3, checks the final DEF and
-netlist of the released layouts against their released sha256, runs the five
-sign-off configurations two at a time
-(`SIGNOFF_JOBS`) with the own checks of each layout, records each step's
-peak memory, and prints a summary of each. Releases 1.2 and 1.3 add the SRAM
-clock report, the stall path and the workload on the final netlist, 1.2 the
-formal check of its register gating against 1.1 (`make formal-gating`) and
-1.3 that of mutant 22, and 1.4 adds the spare check and the inventory
-comparison. `make views` writes the hand-off views of all five
-layouts (GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and FF, timing
-reports), `make stall-report` and `make gatesim-final` give the two results
-of 1.0, and `make speed-own-checks`, `speed-timing` and `speed-picture` the
-own checks, the endpoint classes and the picture of 1.3. For 1.4,
-`make spare-own-checks` runs 1.3's own checks with the spare check and the
-inventory comparison, `make spare-views` writes its views, and
-`make spare-congestion` and `spare-picture` give the overflow and the
-picture. How each tool is
-called is in `tools/README.rst`.
+(`spare-check-test`, `metal-spare-check-test`), the 1.4 specification patch
+(`spare-spec`), the 1.4.1 crop check (`metal-crop-check`), the proof of
+1.4.1's centre predictor against 1.4's (`formal-center-pivot`) and the mask
+check on its cases (`mask-check-test`). On a clean clone of 0e31ee9 with an
+empty HOME it passed 20 of 20 steps in 992 s.
+
+`make signoff` rebuilds the six layouts from a clean checkout (1.0 and its
+1.1 ECO, 1.2, 1.3, the 1.4 spares on 1.3 and the 1.4.1 change on 1.4, which
+waits for 1.4), checks the final DEF and netlist of every release and the
+configuration, limits, SDCs and design file that each sign-off read against
+`signoff/released.sha256`, runs the own checks of every release and the
+sign-off command on 1.4.1, two steps at a time (`SIGNOFF_JOBS`), records
+each step's time and peak memory, and prints a summary. `make signoff-all`
+runs the command on every release as well. Releases 1.2 and later add the
+SRAM clock report, the stall path and the workload on the final netlist, 1.2
+the formal check of its register gating against 1.1 (`make formal-gating`),
+1.3 that of mutant 22, 1.4 the spare check and the inventory comparison, and
+1.4.1 the spare check with the used spares allowed, its inventory, the mask
+list against 1.4 and the configuration run on the final netlist. `make
+views` writes the hand-off views of all six layouts (GDS, LEF, netlist,
+SPEF, SDC by mode, Liberty at SS and FF, timing reports), `make
+stall-report` and `make gatesim-final` give the two results of 1.0, and
+`make speed-own-checks`, `speed-timing` and `speed-picture` the own checks,
+the endpoint classes and the picture of 1.3. For 1.4, `make
+spare-own-checks` runs 1.3's own checks with the spare check and the
+inventory comparison, `make spare-views` writes its views, and `make
+spare-congestion` and `spare-picture` give the overflow and the picture.
+For 1.4.1, `make metal-gds` builds the layout, `metal-own-checks` runs its
+own checks, `metal-paths` times the new logic on sign-off's parasitics,
+`metal-mask-check` lists the changed masks, and `metal-views` and
+`metal-picture` write its views and pictures. How each tool is called is in
+`tools/README.rst`.
