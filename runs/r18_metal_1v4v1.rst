@@ -139,7 +139,24 @@ sign-off's run:
      -
      - +1.1 ps (sign-off: +1.025)
 
-Sign-off's figures, run 23 against 1.4's run 21:
+Sign-off's figures, 1.4.1's release run (run 25, equal to run 23) against
+1.4's record run (run 21), worst slack by mode and corner in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.4 SS / TT / FF
+     - 1.4.1 SS / TT / FF
+   * - setup, func
+     - +10.349 / +138.438 / +189.946
+     - +10.349 / +138.663 / +190.021
+   * - setup, shift
+     - +2884.5 / +2916.8 / +2933.7
+     - +2884.5 / +2916.8 / +2933.7
+   * - hold, func and shift
+     - +6.711 / +5.870 / +1.025
+     - +7.082 / +5.870 / +1.025
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +164,6 @@ Sign-off's figures, run 23 against 1.4's run 21:
    * - Figure
      - 1.4
      - 1.4.1
-   * - setup at SS, func
-     - +10.349 ps
-     - +10.349 ps
-   * - hold at FF / TT / SS, both modes
-     - +1.025 / +5.87 / +6.71 ps
-     - +1.025 / +5.87 / +7.08 ps
    * - power at TT, workload at 830 ps
      - 78.228 mW
      - 78.229 mW
@@ -212,7 +223,17 @@ check in 36 minutes at ``-j 8``, with the figures of run 23:
 
 DRC ran on 116 of the die's 580 windows (``scripts/drc_windows.py``), 8 of
 them among the 10 windows of x 20 to 40 um, y 0 to 50 um that hold the
-change. The stall path report on run 25's parasitics gives +274.8 ps into
+change (columns 2 and 3, rows 0 to 4 of the map, 10 um windows, row 0 at the
+south edge):
+
+.. code-block:: text
+
+       4 ...111.....1..1.1..........11
+       3 ..11..........11.......1.....
+       2 ..11.........1..1......1....1
+       1 ...111.......11..............
+       0 ..11.1..........1......1...1.
+ The stall path report on run 25's parasitics gives +274.8 ps into
 ``stall_q`` and +105.7 ps out of it (1.4: +275.3, +105.7), with no exception
 on it, and ``make metal-paths`` on them gives the figures of run 23.
 
@@ -231,8 +252,32 @@ a pixel). ``make formal-center-pivot`` proves 1.4's and 1.4.1's
 a difference at ``ROWS`` = 32 in 20 steps, and fails on three broken copies.
 Sign-off's mutants on the 1.4.1 copy leave 14, 19 and 22, as on 1.3; its
 draw put no mutant in the new pivot logic. Further draws with seeds 2 to 7
-hit it once (``row[5]`` stuck at 0, caught) and left survivors in 1.3's
-logic, which are listed in the README.
+hit it once (``row[5]`` stuck at 0, caught). Seed 7 also left
+``beat_value <= 48`` stuck at 1 alive in ingest's ``ROWS`` check, so the
+configuration run now writes ``ROWS`` = 49 and 63 right before two frame
+starts and catches it. The draws leave survivors in logic that 1.3 already
+had, for which no better test has been written yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Survivors, main and control (sign-off's numbers in that draw)
+   * - 2
+     - 1, 11, 14, 94, 99
+   * - 3
+     - 14, 108
+   * - 4
+     - 17, 18, 21, 26, 90, 91, 102
+   * - 5
+     - 4, 10, 13, 17, 92, 93, 95, 103
+   * - 6
+     - 5, 9, 19, 26, 97, 101, 106
+   * - 7
+     - 5, 6, 14, 17, 29, 102 (25 of 30, below the bar of 85%)
+
+Seeds 2 to 6 were drawn before the rejected ``ROWS`` writes were added and
+were not run again.
 
 Own checks
 ----------
