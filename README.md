@@ -198,6 +198,8 @@ used spares and the routed nets.
 | spares | used ones listed, the rest as in 1.4 | 20 used in 4 groups, 1,560 free; 15 of 15 items; inventory equal | `make metal-check-spares`, `check-metal-spare-inventory` |
 | core clock skew, SLVT share, utilization, scan, four-state, SRAM clocks | as 1.4 | 62.1 ps SS, 40.2 ps FF; 13.2%; 55.8%; 16 chains traced and shifted; pass; pass at SS, TT, FF | own checks |
 | hand-off views | written, Liberty within 2% of flat timing | 32 of 32 arcs at SS and FF | `make metal-views` |
+| stall path (Result 1) | no exception, setup met | +274.8 ps in, +105.7 ps out at SS on run 25's parasitics (1.4: +275.3, +105.7) | `make stall-report` |
+| static IR drop per rail, DRC | 2%, clean | 0.81% on the worse rail; 0 violations in 116 windows, 8 of the 10 round the change (run 25) | sign-off `ir`, `drc` |
 
 ## Status
 
