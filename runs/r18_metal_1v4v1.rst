@@ -1,4 +1,4 @@
-Runs 23 to 25: release 1.4.1, a metal-only fix on release 1.4
+Runs 23 to 26: release 1.4.1, a metal-only fix on release 1.4
 ==============================================================
 
 Release 1.4.1 takes the roll term's pivot row from the frame ``ROWS``
@@ -7,8 +7,8 @@ of the 1.4.1 copy, Release 1.4.1). The change is made on release 1.4's final
 database with 20 of its spare cells, new wires and vias: every cell of 1.4,
 fill included, stays where it was. This record gives the patch, the stage and
 its timing, the sign-off runs (run 23 records the layout's figures, run 24
-the bench's, run 25 is the release run), the masks that changed and the own
-checks.
+the bench's, run 25 is the release run, run 26 the whole ``make signoff``
+on a clean clone), the masks that changed and the own checks.
 
 The patch
 ---------
@@ -278,6 +278,32 @@ had, for which no better test has been written yet:
 
 Seeds 2 to 6 were drawn before the rejected ``ROWS`` writes were added and
 were not run again.
+
+The whole sign-off (run 26)
+--------------------------
+
+``make signoff THREADS=8`` ran on a clean clone of 4a1872c with an empty
+build folder and HOME, alone on the machine, from 01:24 to 02:45. It rebuilt
+the six layouts in 27 minutes, 1.4.1's byte for byte again, found the 84
+released files of six releases equal, ran the own checks of 1.0 to 1.4 and
+signed off 1.4.1:
+
+.. code-block:: text
+
+    released: 84 files of 6 releases, 0 failed, 5 design copies whose record cannot be checked here: PASS
+    release 1.0, own checks only: 0 of 7 own checks failed, command left out (SIGNOFF_COMMAND=0) (signoff/palmela_ofe.toml)
+    release 1.1, own checks only: 0 of 6 own checks failed, command left out (SIGNOFF_COMMAND=0) (signoff/palmela_ofe_eco.toml)
+    release 1.2, own checks only: 0 of 9 own checks failed, command left out (SIGNOFF_COMMAND=0), stall-report left out with it (signoff/palmela_ofe_gating.toml)
+    release 1.3, own checks only: 0 of 9 own checks failed, command left out (SIGNOFF_COMMAND=0), stall-report left out with it (signoff/palmela_ofe_speed.toml)
+    release 1.4, own checks only: 0 of 11 own checks failed, command left out (SIGNOFF_COMMAND=0), stall-report left out with it (signoff/palmela_ofe_spare.toml)
+    release 1.4.1, command and own checks: 0 of 15 steps failed (signoff/palmela_ofe_metal.toml)
+    metal-signoff-steps: 3204 s, peak resident memory 17.72 GiB over 8 processes, 1323 s after the start; 265 samples every 5.0 s
+    gating-signoff-steps: 1060 s, peak resident memory 0.92 GiB over 7 processes, 5 s after the start; 2 samples every 5.0 s
+    sign-off command on 1.4.1; own checks only on 1.0 1.1 1.2 1.3 1.4
+    exit 0 after 4831 s, end 02:45:06
+
+The command gave SIGNOFF PASS (29 passed; ``lock`` is not applicable in a
+clone outside the project's folder).
 
 Own checks
 ----------
