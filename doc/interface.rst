@@ -305,7 +305,8 @@ it, never on the timing of ready, valid or the output.
    zero field is not 0, if it is a feature beat of level code 3 or of a row
    number not below the level's height, or if it is a configuration write
    that the register table above does not allow. A dropped beat changes
-   nothing else and does not end the open row.
+   nothing else and does not end the open row. This holds before the first
+   frame start too, and sets only ``status_err[0]``.
 3. **Rows.** A feature beat whose type, level and row equal those of the open
    row continues it. Any other well-formed beat ends the open row first, and a
    feature beat then opens a new row of its own type, level and row. A row also
@@ -343,17 +344,20 @@ Where requests meet
      - Outcome
    * - Ring slot
      - a previous row for a slot whose row a waiting or running current row
-       still needs, or a previous row that a waiting or running current row
-       would see
-     - ``feat_ready`` is held low until that current row is done, so the
-       current row keeps the view of rule 5
+       y still needs, or a previous row that such a row would see (rows
+       y - 5 to y + 5 of its level and frame, until that row is done)
+     - ingest first takes up to 2 further feature beats or frame starts into
+       its own queue; then ``feat_ready`` is held low until that current row
+       is done, so the current row keeps the view of rule 5
    * - Ring macro
      - an engine read and an ingest write in one cycle
      - the read goes first and the write waits; order is free and no result
        depends on it
    * - Row buffer
      - a new current row while both row buffers hold rows
-     - ``feat_ready`` is held low until the engine frees a buffer
+     - ingest first takes up to 2 further feature beats or frame starts into
+       its own queue; then ``feat_ready`` is held low until the engine frees
+       a buffer
    * - Cost macro
      - the last pixels of one pass written while the next pass reads
      - the engine keeps those pixels in a bypass register; not visible
@@ -367,17 +371,33 @@ Where requests meet
    * - Ring tags
      - a frame start while a current row of the frame two back still waits
        (the ring tells frames apart by one bit)
-     - ``feat_ready`` is held low until that row is done
+     - ingest first takes up to 2 further feature beats or frame starts into
+       its own queue; then ``feat_ready`` is held low until that row is done
    * - Status flags
      - ``STATUS_CLEAR`` and a flag raised by a row still waiting
      - order is free; a flag from a row received before the clear may be set
        after it
 
+In these three cases the beats that ingest takes into its queue keep their
+stream order, and configuration writes that end no row take no room in it and
+are carried out meanwhile, so no result changes.
+
 Apart from the cases in this table, ``feat_ready`` is low only during a core
-reset, while a row buffer or ring slot is not yet free as above, and for a few
-cycles while ingest's own queue is full (at most once every other beat, and
-while an L2 row's centre is computed). So a beat that the table does not hold
-back is always taken, even while ``flow_ready`` stays low.
+reset, while a row buffer or ring slot is not yet free as above, for 28 cycles
+after the first beat of an L2 current row while its centre is computed, for one
+cycle after any other beat whose header reads type 0 and level 2 (so an L2
+current row enters at one beat every two cycles), and while ingest's own queue
+is full. Ingest carries out one beat a cycle, and its queue fills only where a
+beat takes longer: one more cycle to open a current row, 3 to open a previous
+row (the slot query), one to close a row, one more to close a previous row of
+an odd number of beats, 2 for a frame start (the frame query), and one wherever
+a ring write waits for an engine read (Ring macro). Each such cycle keeps
+``feat_ready`` low for at most one cycle. With the engine idle and a beat
+offered in every cycle, an L0 or L1 current row loses 2 cycles at its start
+after a full row, a previous row loses 4 after a full current row, one-beat
+previous rows back to back enter at one beat every 6 cycles, and frame starts
+back to back at one every 3 cycles. So a beat that the table does not hold back
+is always taken, even while ``flow_ready`` stays low.
 
 Status flags
 ------------
@@ -397,6 +417,12 @@ Status flags
      - a feature beat was discarded while waiting for a frame start
 
 The flags are sticky. A core reset clears them, and so does ``STATUS_CLEAR``.
+Ingest decodes each beat in the cycle after the one that took it, so a flag
+that a beat raises, and a clear that a ``STATUS_CLEAR`` write makes, show on
+``status_err`` from the second rising edge after the edge that took the beat.
+A flag that one beat both raises and clears, such as a ``STATUS_CLEAR`` write
+that ends a short row, ends cleared. ``status_err[2]`` rises while the row's
+passes run, before its first flow word.
 
 Resets
 ------
@@ -421,14 +447,16 @@ than the minimum below has no defined effect.
      - 6 ``clk_fab`` cycles
      - the fabric sample register and toggle
      - the core keeps the rates it holds, and takes no sample because of the
-       reset
+       reset; a sample taken less than 2 ``clk_core`` cycles before
+       ``rst_fab_n`` falls may be lost, and an earlier one is taken as usual
 
 The ports close before the logic behind them resets and open after it is out
 of reset. Within 3 ``clk_core`` cycles after ``rst_core_n`` falls,
 ``feat_ready`` and ``flow_valid`` are low, and they stay low until
 ``rst_core_n`` has risen. The core logic enters reset one cycle after they
 fall. A beat taken in the cycles before the ports close is lost, as are the
-words in the output FIFO. Within 8 ``clk_core`` cycles after ``rst_core_n``
+words in the output FIFO, and ``status_err`` may show a flag of such a beat
+until the logic enters reset. Within 8 ``clk_core`` cycles after ``rst_core_n``
 rises, ``feat_ready`` is high, and a beat may be offered in any cycle. While
 ``rst_fab_n`` is low, and for up to 3 ``clk_fab`` cycles after it rises, gyro
 samples are ignored.
@@ -437,7 +465,19 @@ Throughput
 ----------
 
 A row of width W takes exactly 8 W cycles of the engine: eight passes, one
-pixel a cycle, with no gap between passes or rows. When the next current row
-has ended before the last pass of a row, and ``flow_ready`` stays high, the last
-words of consecutive rows (``flow_eol``) are exactly 8 W cycles apart. The
-engine stops while the output FIFO is nearly full, or while no row is waiting.
+pixel a cycle, with no gap between passes or rows. A current row ends when its
+beat with ``last`` set or its W / 2-th beat is taken, or else when the beat
+that ends it (rule 3) is taken. When the next current row ends at least 28
+cycles before a row's ``flow_eol`` (and, for an L2 row, its first beat is taken
+at least 56 cycles before it), and ``flow_ready`` stays high, the last words of
+the two rows (``flow_eol``) are exactly 8 W cycles apart, with W the later
+row's width. The exception is a row that comes after a beat that waited for the
+earlier row (Ring slot or Ring tags): the beats of the later row that do not
+fit into ingest's queue are taken, and the row is pushed, only once the earlier
+row is done. For a one-beat row this adds 12 cycles after two frame starts and
+3 more for each further frame start, or 15 to 16 cycles after a waiting
+previous row; a longer row adds the time that its other beats then take to
+enter. With the engine idle and ``flow_ready`` high, the last word of a
+one-beat row is taken 8 W + 29 cycles after its beat (8 W + 54 at L2, whose
+centre comes first). The engine stops while the output FIFO is nearly full, or
+while no row is waiting.

@@ -116,8 +116,8 @@ The block has eight lanes (``LANES`` = 8), one per dx. Pass q of a row covers
 window row dy = q, so a pixel takes eight passes. A pass sweeps the row from
 x = 0 to W - 1 at one pixel a cycle, and the partial result of each pixel
 waits in a cost macro between passes. An unstalled row takes exactly 8 W
-cycles. At L0 a frame of 64,512 pixels takes 516,096 cycles, 458.8 us at
-1.125 GHz, which is 88.1% of the 520.8 us frame time of the 1,920 fps mode.
+cycles. A frame of all three levels, 64,512 pixels, takes 516,096 cycles,
+458.8 us at 1.125 GHz, 88.1% of the 520.8 us frame time of the 1,920 fps mode.
 Six or seven lanes would need 11 or 10 cycles a pixel (121% and 110% of the
 engine), and nine lanes still need eight passes, so eight is the count.
 

@@ -300,9 +300,6 @@ Open or thin:
   on its tie-high net. The crop check's first failure on 1.4's RTL is an
   older configuration case whose centre moved with the pivot, not a crop
   row.
-- `scripts/stall_report.tcl` times the stall path without setting the clocks
-  propagated, so its slacks (every release) are with ideal clocks; sign-off's
-  `slack` times the same paths with the built tree and passes.
 
 ## Layout of the repository
 
