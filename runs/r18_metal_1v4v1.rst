@@ -7,8 +7,8 @@ of the 1.4.1 copy, Release 1.4.1). The change is made on release 1.4's final
 database with 20 of its spare cells, new wires and vias: every cell of 1.4,
 fill included, stays where it was. This record gives the patch, the stage and
 its timing, the sign-off runs (run 23 records the layout's figures, run 24
-the bench's, run 25 is the release run, run 26 the whole ``make signoff``
-on a clean clone), the masks that changed and the own checks.
+the bench's, run 25 is the release run, runs 26 and 27 the whole ``make
+signoff`` on clean clones), the masks that changed and the own checks.
 
 The patch
 ---------
@@ -233,7 +233,8 @@ south edge):
        2 ..11.........1..1......1....1
        1 ...111.......11..............
        0 ..11.1..........1......1...1.
- The stall path report on run 25's parasitics gives +274.8 ps into
+
+The stall path report on run 25's parasitics gives +274.8 ps into
 ``stall_q`` and +105.7 ps out of it (1.4: +275.3, +105.7), with no exception
 on it, and ``make metal-paths`` on them gives the figures of run 23.
 
@@ -280,7 +281,7 @@ Seeds 2 to 6 were drawn before the rejected ``ROWS`` writes were added and
 were not run again.
 
 The whole sign-off (run 26)
---------------------------
+---------------------------
 
 ``make signoff THREADS=8`` ran on a clean clone of 4a1872c with an empty
 build folder and HOME, alone on the machine, from 01:24 to 02:45. It rebuilt
@@ -304,6 +305,38 @@ signed off 1.4.1:
 
 The command gave SIGNOFF PASS (29 passed; ``lock`` is not applicable in a
 clone outside the project's folder).
+
+The whole sign-off again (run 27)
+---------------------------------
+
+``make signoff THREADS=8`` ran again on a clean clone of 1b2e85c, whose
+sources differ from 4a1872c's only in the interface, specification and README
+text, with an empty build folder and HOME, alone on the machine, from 12:35
+to 13:36 (1 h 01 min by ``/usr/bin/time``, largest single process 11.1 GiB).
+The six layouts and the released check took 21 minutes; 1.4.1's DEF
+(8815891e...) and netlist (936e9e67...) came out the same as on runs 23 and
+26. Its GDS did not (97276013... against b322f1b9...): the GDS header carries
+the time at which the file was written (here 12:48:28), so the GDS is not
+the same byte for byte from one build to the next. Run 25's GDS is no longer
+on this machine, so the two were not compared layer by layer; this run's
+mask check against 1.4 and sign-off's DRC pass on it.
+
+.. code-block:: text
+
+    released: 84 files of 6 releases, 0 failed, 5 design copies whose record cannot be checked here: PASS
+    release 1.0, own checks only: 0 of 7 own checks failed, command left out (SIGNOFF_COMMAND=0) (signoff/palmela_ofe.toml)
+    release 1.1, own checks only: 0 of 6 own checks failed, command left out (SIGNOFF_COMMAND=0) (signoff/palmela_ofe_eco.toml)
+    release 1.2, own checks only: 0 of 9 own checks failed, command left out (SIGNOFF_COMMAND=0), stall-report left out with it (signoff/palmela_ofe_gating.toml)
+    release 1.3, own checks only: 0 of 9 own checks failed, command left out (SIGNOFF_COMMAND=0), stall-report left out with it (signoff/palmela_ofe_speed.toml)
+    release 1.4, own checks only: 0 of 11 own checks failed, command left out (SIGNOFF_COMMAND=0), stall-report left out with it (signoff/palmela_ofe_spare.toml)
+    release 1.4.1, command and own checks: 0 of 15 steps failed (signoff/palmela_ofe_metal.toml)
+    SIGNOFF PASS palmela_ofe_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    metal-signoff-steps: 2379 s, peak resident memory 16.88 GiB over 10 processes, 1227 s after the start; 246 samples every 5.0 s
+    gating-signoff-steps: 756 s, peak resident memory 0.91 GiB over 7 processes, 5 s after the start; 2 samples every 5.0 s
+
+The command's figures equal run 25's: setup +10.349 ps at SS, hold
++1.025 ps at FF, power 78.229 mW, 0 cells added, removed, moved or resized,
+48 nets rerouted, 0 DRC violations.
 
 Own checks
 ----------

@@ -380,3 +380,18 @@ record of run 8.
      - 2,080
      - 55.8%
      - r18_metal_1v4v1.rst
+   * - 27
+     - ``make signoff THREADS=8`` on a clean clone of 1b2e85c: six layouts
+       rebuilt, 84 released files equal, own checks of 1.0 to 1.4 and
+       ``metal-signoff-steps`` (SIGNOFF PASS, 29 passed, 15 of 15 steps) in
+       1 h 01 min, peak 16.9 GiB
+     - +10.35
+     - 0
+     - +1.03 (FF)
+     - not rerun
+     - 0
+     - 12,207
+     - 76,336
+     - 2,080
+     - 55.8%
+     - r18_metal_1v4v1.rst

@@ -213,19 +213,20 @@ signed off. `signoff/pending` is empty.
 
 `make signoff` now runs the sign-off command on 1.4.1 alone and the own
 checks of every release (plan review R25). `make signoff THREADS=8` on a
-clean clone of 4a1872c (empty build folder and HOME, nothing else running on
-the 15-core, 47 GiB machine) exited 0 after 1 h 20 min (run 26,
-`runs/r18_metal_1v4v1.rst`):
+clean clone of 1b2e85c (empty build folder and HOME, nothing else running on
+the 15-core, 47 GiB machine) exited 0 after 1 h 01 min (run 27,
+`runs/r18_metal_1v4v1.rst`; run 26 on 4a1872c took 1 h 20 min with the same
+results):
 
 | Step | Time | Peak memory | Result |
 |---|---|---|---|
-| six layouts (make -j2) and the released check | 27 min (01:24 to 01:51) | | 84 files of 6 releases equal, 1.4.1's DEF and netlist among them |
-| 1.4.1: sign-off command and 14 own checks | 53 min | 17.7 GiB | SIGNOFF PASS (29 passed), 15 of 15 steps |
-| 1.0: own checks | 96 s | 0.9 GiB | 7 of 7 |
-| 1.1: own checks | 45 s | 1.1 GiB | 6 of 6 |
-| 1.2: own checks | 18 min | 0.9 GiB | 9 of 9 (the gating proofs are most of it) |
-| 1.3: own checks | 110 s | 1.1 GiB | 9 of 9 |
-| 1.4: own checks | 135 s | 1.1 GiB | 11 of 11 |
+| six layouts (make -j2) and the released check | 21 min (12:35 to 12:56) | | 84 files of 6 releases equal, 1.4.1's DEF and netlist among them |
+| 1.4.1: sign-off command and 14 own checks | 40 min | 16.9 GiB | SIGNOFF PASS (29 passed), 15 of 15 steps |
+| 1.0: own checks | 90 s | 0.9 GiB | 7 of 7 |
+| 1.1: own checks | 40 s | 0.9 GiB | 6 of 6 |
+| 1.2: own checks | 13 min | 0.9 GiB | 9 of 9 (the gating proofs are most of it) |
+| 1.3: own checks | 95 s | 0.9 GiB | 9 of 9 |
+| 1.4: own checks | 98 s | 0.9 GiB | 11 of 11 |
 
 The own checks of 1.0 to 1.4 ran beside 1.4.1's step, one at a time. The
 stall path report is left out of a release that does not get the command,
