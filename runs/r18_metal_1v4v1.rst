@@ -8,7 +8,7 @@ database with 20 of its spare cells, new wires and vias: every cell of 1.4,
 fill included, stays where it was. This record gives the patch, the stage and
 its timing, the sign-off runs (run 23 records the layout's figures, run 24
 the bench's, run 25 is the release run, runs 26 and 27 the whole ``make
-signoff`` on clean clones), the masks that changed and the own checks.
+signoff`` on clean clones, run 28 ``make signoff-all``), the masks that changed and the own checks.
 
 The patch
 ---------
@@ -337,6 +337,58 @@ mask check against 1.4 and sign-off's DRC pass on it.
 The command's figures equal run 25's: setup +10.349 ps at SS, hold
 +1.025 ps at FF, power 78.229 mW, 0 cells added, removed, moved or resized,
 48 nets rerouted, 0 DRC violations.
+
+Every release through the command (run 28)
+------------------------------------------
+
+``make signoff-all THREADS=8`` then ran in run 27's build folder, on 59a4c76
+(run 27's sources with its record added), from 13:52 to 15:53 (2 h 01 min).
+No layout was remade, the 84 released files were equal again, and the
+command and own checks of each release ran two releases at a time:
+
+.. code-block:: text
+
+    release 1.0, command and own checks: 0 of 8 steps failed (signoff/palmela_ofe.toml)
+    release 1.1, command and own checks: 0 of 7 steps failed (signoff/palmela_ofe_eco.toml)
+    release 1.2, command and own checks: 0 of 11 steps failed (signoff/palmela_ofe_gating.toml)
+    release 1.3, command and own checks: 0 of 11 steps failed (signoff/palmela_ofe_speed.toml)
+    release 1.4, command and own checks: 0 of 13 steps failed (signoff/palmela_ofe_spare.toml)
+    release 1.4.1, command and own checks: 0 of 15 steps failed (signoff/palmela_ofe_metal.toml)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Verdict
+     - Time
+     - Peak memory
+   * - 1.0
+     - SIGNOFF PASS, 28 passed
+     - 2,275 s
+     - 18.07 GiB
+   * - 1.1
+     - SIGNOFF PASS, 29 passed
+     - 2,214 s
+     - 17.32 GiB
+   * - 1.2
+     - SIGNOFF PASS, 29 passed
+     - 2,829 s
+     - 19.01 GiB
+   * - 1.3
+     - SIGNOFF PASS, 29 passed
+     - 2,281 s
+     - 16.56 GiB
+   * - 1.4
+     - SIGNOFF PASS, 29 passed
+     - 2,154 s
+     - 18.67 GiB
+   * - 1.4.1
+     - SIGNOFF PASS, 29 passed
+     - 2,171 s
+     - 18.16 GiB
+
+``lock`` is not applicable in a clone outside the project's folder, and
+``frozen`` is not applicable to 1.0, whose configuration freezes nothing.
 
 Own checks
 ----------

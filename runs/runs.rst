@@ -395,3 +395,18 @@ record of run 8.
      - 2,080
      - 55.8%
      - r18_metal_1v4v1.rst
+   * - 28
+     - ``make signoff-all THREADS=8`` in run 27's build folder (59a4c76): 84
+       released files equal, the sign-off command and own checks of all six
+       releases two at a time, SIGNOFF PASS for each (1.4.1's figures in
+       this row), 2 h 01 min
+     - +10.35
+     - 0
+     - +1.03 (FF)
+     - not rerun
+     - 0
+     - 12,207
+     - 76,336
+     - 2,080
+     - 55.8%
+     - r18_metal_1v4v1.rst

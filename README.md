@@ -233,8 +233,10 @@ stall path report is left out of a release that does not get the command,
 since it reads that run's parasitics. The earlier releases' sign-off stands
 on their release runs (11, 13, 17, 20 and 22): their layouts, netlists,
 configurations, SDCs and design files are those released. `make
-signoff-all`, which runs the command on every release two at a time, has
-not been run since it was split from `make signoff`.
+signoff-all THREADS=8`, which runs the command on every release two at a
+time, then ran in run 27's build folder on 59a4c76 and gave SIGNOFF PASS
+for all six releases in 2 h 01 min, each release's step taking 36 to 47 min
+at a peak of 16.6 to 19.0 GiB (run 28, `runs/r18_metal_1v4v1.rst`).
 
 Closed since run 5: slew (a post-route repair stage on extracted parasitics),
 hold (the kit's delay cells, no padding, 2,535 hold cells against 9,545),
