@@ -422,7 +422,7 @@ that a beat raises, and a clear that a ``STATUS_CLEAR`` write makes, show on
 ``status_err`` from the second rising edge after the edge that took the beat.
 A flag that one beat both raises and clears, such as a ``STATUS_CLEAR`` write
 that ends a short row, ends cleared. ``status_err[2]`` rises while the row's
-passes run, before its first flow word.
+passes run, before its last flow word.
 
 Resets
 ------
