@@ -346,7 +346,7 @@ the formal checks of mutants 108 and 22 (`formal-slot-close`,
 1.4.1's centre predictor against 1.4's (`formal-center-pivot`) and the mask
 check on its cases (`mask-check-test`). On clean clones with an empty HOME
 it passed 20 of 20 steps in 992 s (0e31ee9), 846 s (765ad97), 725 s
-(0692f11) and 689 s (e8f1f62).
+(0692f11), 689 s (e8f1f62) and 724 s (de813c1).
 
 `make signoff` rebuilds the six layouts from a clean checkout (1.0 and its
 1.1 ECO, 1.2, 1.3, the 1.4 spares on 1.3 and the 1.4.1 change on 1.4, which
